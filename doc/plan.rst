@@ -1,0 +1,600 @@
+.. ===========================================================================
+.. plan.rst : slough-eq specification, floorplan and clocking
+.. ===========================================================================
+
+==================================
+slough-eq equalizer specification
+==================================
+
+slough-eq is the depth-adaptive harmonic tissue equalizer of a 128-channel
+ultrasound receive ASIC. It filters 128 channels at 31.25 MS/s with a 16-tap
+FIR filter per channel. The taps of each channel are interpolated in depth
+between eight stored depth zones, and once per frame the taps of every
+channel-zone are moved toward a target that is derived from the measured
+spectral centroid of the echoes. The design is built on ASAP7 at 1.0 GHz as
+eight identical hardened partitions (``eq_part``) and a top (``slough_eq``).
+
+Ports, registers and the ordering rules between requests that meet on one
+resource are given in the interface specification (doc/interface.rst). This
+document gives the function, the arithmetic, the pipeline, the memories and
+the physical plan.
+
+1. Function
+===========
+
+1.1 Channel mapping
+-------------------
+
+The input stream carries four 12-bit two's-complement samples per valid beat
+on ``in_data[47:0]``, lane ``j`` in bits ``12j+11`` to ``12j``. A sample period
+is 32 valid beats. Beat ``b`` (0 to 31) of a period carries channels ``4b`` to
+``4b+3``, and lane ``j`` of beat ``b`` carries channel ``c = 4b + j``. Cycles
+in which ``in_valid`` is low carry no beat and do not advance the beat count.
+
+Channel ``c`` is filtered by partition ``p = 2j + (b mod 2)`` in local slot
+``s = b div 2`` (0 to 15). Each partition therefore receives one sample every
+two beats at most, always from the same lane, and lane ``j`` feeds only the
+partitions ``2j`` and ``2j+1``. Conversely, partition ``p`` and slot ``s``
+hold channel ``c = 8s + 4(p mod 2) + (p div 2)``.
+
+The output stream uses the same mapping on ``out_data[63:0]``, with lane
+``j`` in bits ``16j+15`` to ``16j`` as a 16-bit two's-complement value.
+
+1.2 Latency
+-----------
+
+The latency is fixed at 16 cycles. A beat presented in cycle ``t`` (sampled
+at the rising edge that ends cycle ``t``) appears filtered in cycle ``t + 16``
+on the same lanes, and ``out_valid`` is ``in_valid`` delayed by 16 cycles. In
+cycles with ``out_valid`` low, ``out_data`` is zero. The system limit is 18
+cycles, so 2 cycles remain as headroom.
+
+1.3 Filter
+----------
+
+For channel ``c`` and its samples ``x[n]``, the output is
+
+.. code-block:: text
+
+   acc[n] = sum(k = 0..15) h[k] * x[n-k]
+   y[n]   = sat16((acc[n] + 256) >>> 9)
+
+where ``>>>`` is an arithmetic shift (floor division by a power of two), so
+the rounding is to nearest with halves toward plus infinity, and ``sat16``
+clamps to -32768 and 32767. Taps are 14-bit two's-complement values in Q1.13,
+so a single tap of 8191 passes a full-scale input to a full-scale output.
+
+The sample history of a channel is cleared at the start of every line. In the
+first sample period of a line (the period with the line-start flag, section
+2.3), every stored sample ``x[n-k]`` for ``k > 0`` reads as zero. After a
+reset the first period is treated the same way.
+
+1.4 Tap interpolation
+---------------------
+
+Each channel has 16 taps for each of eight depth zones, ``t[z][k]``. In every
+sample period, the depth-zone timing gives a zone ``z`` (0 to 7) and a
+fraction ``f`` (0 to 63). The tap used for output ``n`` is
+
+.. code-block:: text
+
+   h[k] = t[z][k] + (((t[z+1][k] - t[z][k]) * f) >>> 6)
+
+The difference is a 15-bit signed value and the shift is arithmetic. The
+result always lies between ``t[z][k]`` and ``t[z+1][k]``, so it fits in 14
+bits. In zone 7 the fraction is always 0, so ``h[k] = t[7][k]`` and no zone 8
+is read.
+
+1.5 Energy sums
+---------------
+
+For every sample ``x[n]`` of slot ``s`` with zone ``z``, the partition adds two
+terms into the energy word of ``(s, z)``:
+
+.. code-block:: text
+
+   e0 = (x[n]^2       + r) >> ESHIFT        (unsigned)
+   e1 = (x[n]*x[n-1]  + r) >>> ESHIFT       (signed)
+   r  = 2^(ESHIFT-1) for ESHIFT > 0, else 0
+
+so each term is rounded to nearest with halves toward plus infinity.
+``x[n-1]`` reads as zero in the first period of a line. ``E0`` is 24 bits
+unsigned and ``E1`` is 25 bits signed, so ``E1`` has the same magnitude range
+as ``E0``. If ``E0 + e0`` exceeds 16,777,215, or ``E1 + e1`` leaves -16,777,216
+to 16,777,215, neither sum changes and the frozen flag is set. While the frozen
+flag is set, no further terms are added, so the ratio stays that of the samples
+taken. The read-and-clear of the update engine clears both sums and the flag.
+
+1.6 Frame update
+----------------
+
+At a frame strobe, if updating is enabled, the update engine makes one pass
+over all 1,024 channel-zones. The order is by slot, then zone, then partition:
+index ``i = 64s + 8z + p``.
+
+A regular pass does the following for each channel-zone.
+
+1. Read and clear the energy word, which returns ``E0``, ``E1`` and ``S``.
+2. If ``E0 < EMIN``, skip the channel-zone: nothing else changes, and the skip
+   counter of the pass increments.
+3. Ratio in Q2.14, truncated toward zero and clamped:
+   ``r = sign(E1) * min(16384, floor(|E1| * 16384 / E0))``.
+4. Centroid in unsigned Q1.13 by table and interpolation, where
+   ``u = r + 16384`` (0 to 32768), ``i = u >> 9`` and ``g = u & 511``:
+   ``c = A[i] + (((A[i+1] - A[i]) * g) >>> 9)``, with ``A[64] = 0`` used at
+   ``i = 64``. The table is ``A[k] = round(8192 * arccos(k/32 - 1) / pi)`` for
+   ``k = 0..64``, so DC (``r = +1``) gives 0 and Nyquist (``r = -1``) gives
+   8192.
+5. Smoothing: ``S = S + step(c - S, KS)``.
+6. Weight: ``w = clamp(WOFFSET + ((WSLOPE * S) >>> 13), 0, 1024)``.
+7. Targets: ``T[k] = P0[k] + (((P1[k] - P0[k]) * w) >>> 10)`` for ``k = 0..15``.
+8. Tap step in the partition: ``t[z][k] = t[z][k] + step(T[k] - t[z][k], KT)``.
+9. Write ``S`` back.
+
+The step function rounds to nearest and moves at least one LSB toward the
+target while the two differ:
+
+.. code-block:: text
+
+   step(d, K) = d                                   if K = 0
+              = q = (d + 2^(K-1)) >>> K, then
+                q, or sign(d) if q = 0 and d != 0   if K > 0
+
+A load pass initializes the block after reset, when the memories hold random
+data. For every channel-zone it writes ``E0 = E1 = 0``, clears the frozen flag,
+sets ``S = SSTART``, and writes ``T[k]`` as the taps, with ``w`` taken from
+``WLOAD`` (clamped to 1024). It reads no energy and skips nothing.
+
+The weight clamp keeps every target between the two prototypes, so a target
+never wraps to the opposite sign.
+
+1.7 Depth-zone timing
+---------------------
+
+The depth ``d`` counts sample periods from the start of the line (0 in the
+first period) and saturates at 65,535. Zone and fraction for period ``d`` are
+
+.. code-block:: text
+
+   zone(d) = number of k in 1..7 with d >= ZSTART[k]
+   acc(d)  = 0                                    if d = 0 or zone(d) != zone(d-1)
+           = min(4095, acc(d-1) + FSTEP[zone(d)])  otherwise
+   frac(d) = 0 if zone(d) = 7, else acc(d) >> 6
+
+Zone starts need not be ordered, since the zone is a count. ``FSTEP`` has one
+12-bit entry for each of zones 0 to 6.
+
+2. Architecture
+===============
+
+2.1 Levels
+----------
+
+The design has two levels. The top holds the port registers, the APB
+register file, the configuration crossing, the depth-zone timing, the stream
+controller and the frame-update engine. The partitions do the filtering and
+the energy sums. The table below gives the sizes as planned and as first
+synthesized (run record ``runs/``, first synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Cell ceiling
+   * - top
+     - slough_eq
+     - 1
+     - 12,000 own
+     - 24,000
+   * - partition
+     - eq_part
+     - 8 (u_part0 to u_part7)
+     - 25,000
+     - 50,000
+
+``LANES`` sets the MAC lanes of a partition (4 to 8, two channels a lane). The
+128-channel function needs 16 channels a partition, so the product value is 8,
+and every count in this document is for 8.
+
+2.2 Partition units
+-------------------
+
+Each unit of the partition is listed below with its job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input demux and history
+     - eq_history
+     - selects its lane's beats, reads and rewrites the channel's two history words, forms the 16-sample window, clears it in a first period
+   * - Tap interpolation
+     - eq_interp
+     - reads the even and odd tap banks, interpolates eight taps a cycle, holds the target buffer and performs the tap step in free cycles
+   * - Multiply-accumulate
+     - eq_mac
+     - eight 12 x 14 multipliers, adder tree, accumulation of the two halves, rounding and saturation
+   * - Energy
+     - eq_energy
+     - lag-0 and lag-1 sums per slot and zone, engine reads, clears and centroid writes
+   * - Partition top
+     - eq_part
+     - command relay, return chain, partition configuration, reset distribution, clock gates
+
+2.3 Stream tag
+--------------
+
+The stream controller registers ``in_valid`` with the data and sends each
+beat's tag to every partition. The tag holds the beat number (5 bits), the zone
+(3 bits), the fraction (6 bits) and the line-start flag. Partition ``p`` takes
+a beat when its valid is set and beat bit 0 equals ``p mod 2``, and uses beat
+bits 4 to 1 as its slot. The line-start flag is set for every beat of the
+first period of a line.
+
+2.4 Partition pipeline
+----------------------
+
+The 16 taps of one output are computed as two halves of eight taps on
+consecutive cycles. The older half (taps 8 to 15) goes first, so the newest
+sample is needed one cycle later. Edges are counted from the top's input
+register (E1). The table below gives the stage at each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E1
+     - top input register (lane data, tag)
+   * - E2
+     - partition input register
+   * - E3
+     - history and tap macros sample their addresses (older half)
+   * - E4
+     - macro read data registered (older half); newer half addresses sampled
+   * - E5, E6
+     - interpolation: difference times fraction, then add
+   * - E7, E8
+     - 12 x 14 multiply
+   * - E9, E10
+     - eight-input adder tree
+   * - E11, E12
+     - accumulate halves (the newer half one edge later)
+   * - E13
+     - round and saturate to 16 bits
+   * - E14
+     - spare stage for timing
+   * - E15
+     - partition output register
+   * - E16
+     - top output register, drives ``out_data``
+
+2.5 Memories
+------------
+
+All memories are the ASAP7 platform's macros, each behind a wrapper, with a
+model written in the project. The table below gives one partition's set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word layout
+   * - Sample history
+     - fakeregfile_32x46 (1R1W)
+     - 3 side by side, one 138-bit word
+     - address ``{slot, half}``, eight 12-bit samples in bits 0 to 95, the rest written 0
+   * - Taps
+     - fakeram7_128x64 (1RW)
+     - 4: even bank (zones 0, 2, 4, 6) and odd bank (1, 3, 5, 7), two macros each
+     - address ``{slot, zone div 2, half}``, eight 14-bit taps in bits 0 to 111
+   * - Energy and centroid
+     - fakeregfile_128x64 (1R1W)
+     - 1
+     - address ``{slot, zone}``, ``E0`` in 23:0, ``E1`` in 48:24, frozen in 49, ``S`` in 63:50
+
+History word ``half = 1`` holds ``x[n-7]`` to ``x[n-14]`` in sample positions
+0 to 7, and word ``half = 0`` holds ``x[n]`` to ``x[n-6]`` in positions 0 to 6
+(position 7 is zero), where ``n`` is the channel's last sample. The older half
+of the next window is then word 1 as it stands, and the newer half is the new
+sample with word 0. Both words are rewritten for every sample, so the read and
+write ports are each busy in every cycle of a continuous stream.
+
+Tap half 1 holds taps 8 to 15 and half 0 taps 0 to 7, tap ``8h + i`` in bits
+``14i+13`` to ``14i``. A zone's 16 taps lie in one bank. The two bracketing
+zones of an output are always one even and one odd zone, so both are read in
+one cycle.
+
+The energy macro is read and written in the same cycle by each accumulation
+(read at one edge, written two edges later), so in a continuous stream every
+other cycle has both ports free. The engine's energy accesses use those cycles.
+
+2.6 Tap step and target buffer
+------------------------------
+
+The tap banks are single-port and are read in every FIR cycle, so the tap step
+uses only cycles with no FIR read. Each partition holds a target buffer for
+the 16 targets of one channel-zone. When the buffer is full it drains: half 0
+is read and written, then half 1, each access in the next free cycle. A FIR
+read can fall between the two writes, and then uses the new taps 0 to 7 with
+the old taps 8 to 15. When half 1 is written, the partition returns a credit.
+The engine holds one credit per partition and sends targets only while it
+holds that partition's credit.
+
+2.7 Command and return chains
+-----------------------------
+
+The engine reaches the partitions over two chains, registered in every
+partition. The command chain (48 bits) runs west to east from the engine
+through ``u_part0`` to ``u_part7``, and every partition passes every command
+on. The return chain (66 bits) runs east to west. A partition inserts its own
+return (read data or credit) only into a cycle in which no return arrives from
+the east, and holds it until then, so returns that pass through have priority
+and two returns never meet. The engine has at most one read outstanding. The
+formats are in the interface specification.
+
+2.8 Top units
+-------------
+
+The top's own units are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - APB register file
+     - eq_regs
+     - clk_apb
+     - APB4 slave, configuration, status, interrupt, indirect access
+   * - Configuration crossing
+     - eq_cfg_sync
+     - both
+     - APPLY handshake, status and indirect-access handshakes, reset cross-synchronization
+   * - Depth-zone timing
+     - eq_depth
+     - clk_core
+     - depth counter, zone and fraction of the next period
+   * - Stream controller
+     - eq_stream_ctl
+     - clk_core
+     - ``in_valid`` register, beat counter, period load, tag, ``out_valid`` delay
+   * - Frame-update engine
+     - eq_update
+     - clk_core
+     - regular and load passes, indirect accesses, credits
+   * - Stream input and output
+     - eq_stream_io
+     - clk_core
+     - port registers, lane fan-out, output lane merge
+
+2.9 Engine throughput
+---------------------
+
+The engine is pipelined in three stages: energy read and divide, centroid to
+weight, and target issue. The slowest stage takes at most 28 cycles per
+channel-zone, which gives a full pass of about 29,000 cycles against the
+32,000 required. The figure is measured on a regular pass with the stream idle
+and every channel-zone above ``EMIN``. If beats arrive during a pass, the FIR
+keeps priority and the pass stalls on credits; no command is lost.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+No clock is divided or generated inside the block. The table below gives the
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty hold, setup
+   * - clk_core
+     - 1.0 ns
+     - 5.0 ns
+     - 10 ps, 30 ps
+   * - clk_apb
+     - 10.0 ns, asynchronous to clk_core
+     - 5.0 ns
+     - 300 ps, 300 ps (shift: 10 ps, 30 ps)
+
+3.2 Resets
+----------
+
+``rst_core_n`` and ``rst_apb_n`` are asserted low. Each is asserted
+asynchronously into a two-flop synchronizer of its own clock and released
+synchronously. ``rst_core_n`` is synchronized once at the top, and its
+synchronized value reaches every functional flop of every level through two
+register stages, so all levels leave reset at the same edge. Functional flops
+use this delayed reset synchronously. Every clock-gate enable includes the
+active reset, so gated flops see reset edges.
+
+The first edge at which the core synchronizer samples ``rst_core_n`` high is
+R0. Functional core flops are reset at every edge up to and including R0+3,
+and the first beat or strobe that is accepted is the one sampled at edge R0+4.
+Each reset is also synchronized into the other clock domain, with the effects
+given in the interface specification.
+
+The minimum low time of ``rst_core_n`` is 8 cycles of clk_core and 4 cycles of
+clk_apb, whichever is longer, with both clocks running. This covers the two
+distribution stages, the clock-gate latch, the output pipeline of 16 stages
+(which is cleared by its reset, not flushed) and the clk_apb synchronizer that
+tells the register file that the core is in reset. The minimum low time of
+``rst_apb_n`` is 4 cycles of clk_apb, which covers its own synchronizer and
+the clk_core synchronizer that cancels a pending APPLY.
+
+3.3 Modes
+---------
+
+There are two modes. In func, ``test_mode`` and ``scan_en`` are 0. In shift,
+both are 1, both clocks run at 200 MHz, and each chain holds flops of one
+clock only. In ``test_mode`` the reset synchronizers are bypassed, so the
+reset ports drive the reset directly.
+
+3.4 Scan
+--------
+
+Every flop is a scan flop except those of the reset synchronizers, which need
+an asynchronous reset that no ASAP7 scan flop has. Each partition has eight
+chains. Top chain ``k`` runs through the top's own core-domain flops of chain
+``k`` and then ``u_part0`` to ``u_part7``, and leaves at ``scan_out[k]`` on the
+east edge. The clk_apb flops form one chain from ``scan_apb_in`` to
+``scan_apb_out``. ASAP7's scan flop has only an inverted output, so a chain
+inverts at every stage, which the shift test allows for. Scan ports stand in
+the RTL with their outputs tied low, and the chains are stitched after
+placement.
+
+4. Timing plan
+==============
+
+4.1 Derates and grade
+---------------------
+
+At SS every cell's late delay carries the 5% OCV derate and the 6% grade
+derate (1.05 x 1.06 = 1.113), and early delays carry 0.95. Net delays carry 5%
+both ways. The macros have only a typical view, so they carry 10% instead of
+5%, with the grade on top at SS (1.10 x 1.06 = 1.166 late, 0.90 early). The
+maximum transition is 90 ps on data nets and 60 ps on clock nets. The grade
+script applies these limits to a run-time copy of the kit's Liberty at build
+time and fails on any input that would loosen a value.
+
+4.2 Port budgets of the top
+---------------------------
+
+The table below gives the top's port budgets in func. They count from the
+mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - in_valid, in_data
+     - 400 ps
+     -
+   * - out_valid, out_data
+     -
+     - 400 ps
+   * - line_strobe, frame_strobe
+     - 550 ps
+     -
+   * - apb_*
+     - 5 ns
+     - 5 ns
+
+4.3 Partition boundary
+----------------------
+
+Every input and output of both levels is registered at that level. A path
+from a top register to a partition register has 65% of the period outside the
+partition (30% planned for the top wire, the rest for clock skew and the top
+register's clock-to-output) and 35% inside. The partition's own constraints
+therefore set an input delay of 650 ps and an output delay of 650 ps on its
+data ports, against clk_core at its clock pin.
+
+4.4 Clock insertion
+-------------------
+
+The insertion budgets at SS are 350 ps from ``clk_core`` to a partition's
+clock pin and 200 ps from that pin to the partition's registers. The skew
+through the hierarchy must be at most 100 ps.
+
+5. Floorplan
+============
+
+5.1 Partition
+-------------
+
+The partition is placed at 54% utilization of its synthesized cells and
+macros. Its macro area is 4 x 361.2 (tap banks) + 280.9 (energy) + 3 x 102.1
+(history) = 2,032 um2. With the planned 25,000 cells at an average of 0.14 um2,
+the standard-cell area is about 3,500 um2, and the outline is
+(2,032 + 3,500) / 0.54 = 10,240 um2, about 88 x 116 um. The final outline is
+derived from the first synthesis (section 7).
+
+The tap banks stand flush with the west and east edges, pins facing the core:
+the even bank mirrored (MY) on the west edge, the odd bank in R0 on the east
+edge. The energy register file stands on the east edge north of the odd bank.
+The three history register files stand side by side near the middle of the
+north edge, below the lane input pins, each with a routing channel in front of
+its pins. Each side edge keeps at least 15 um free of macros for the chain and
+scan pins on M4. The interpolators, lanes and adder tree fill the middle from
+north to south, so data flows from the lane input at the north edge to the
+output at the south edge.
+
+Lane input and tag pins lie on the north edge, the lane output on the south
+edge, command chain in, return chain out and scan in on the west edge, their
+opposite ends on the east edge, and ``clk_core`` at the middle of the north
+edge. Each side edge carries 122 chain and scan pins (48 + 66 + 8).
+
+5.2 Top
+-------
+
+The die is 7:1. The eight partitions stand in one row, ``u_part0`` at the west,
+all in R0, with 6 um channels between them. A top-level strip along the north
+edge holds the input registers, the tag fan-out and the clock trunk, a strip
+along the south edge holds the output registers, and a column at the west
+holds the APB register file, the configuration crossing, the depth-zone timing
+and the update engine. The stream controller sits in the north strip above the
+channel between ``u_part3`` and ``u_part4``. The channel between partitions
+``2j`` and ``2j+1`` holds lane ``j``'s top registers at both ends.
+
+The top routes on M1 to M7, and a partition on M1 to M6. Over a partition the
+top has only M7, so every east-west top-level signal runs in the strips and
+every north-south one in the channels.
+
+6. Power and clock
+==================
+
+M8 and M9 carry the top's power straps over the whole die, and M7 straps join
+them to the partitions' M6 straps. A partition has M1 and M2 rails and M5 and
+M6 straps, and its supply pins are its M6 straps. The static drop limit of 3%
+is shared as 1.5% inside a partition and 1.5% at the top. Macro power is
+counted at 2.0 mW for each fakeram7_128x64, 2.5 mW for each fakeregfile_128x64
+and 1.2 mW for each fakeregfile_32x46, which is 14.1 mW a partition.
+
+The clock enters at the west edge. The top's trunk is a balanced binary tree
+along the north strip on M6, with M7 drops to each partition's clock pin, so
+that every partition sees the same trunk delay. Inside a partition the trunk is
+on M5 and M6 and the leaves are built by CTS. The top's own registers get leaf
+delay that matches the partition's insertion delay. The west column hangs from
+the trunk node nearest ``u_part0``. The SRAM clock pins hang on the register
+tree. ``clk_apb`` has a small tree in the west column. At least 95% of the
+non-leaf clock wire lies on the trunk layers (M5 and M6 in a partition, M6 and
+M7 at the top), and every clock pin sees at most 60 ps of slew.
+
+7. Sizes as built
+=================
+
+The first synthesis of each level is recorded here and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells planned
+     - Cells synthesized
+     - Run
+   * - eq_part
+     - 25,000
+     - not yet synthesized
+     -
+   * - slough_eq (own)
+     - 12,000
+     - not yet synthesized
+     -
