@@ -203,8 +203,9 @@ starts, a load pass if ``CTRL.LOAD_PASS`` is 1 and a regular pass otherwise. A
 ``ESHIFT`` and ``KT`` reach the partitions within 24 cycles of the load. The
 depth-zone timing computes the zone and fraction of a period during the period
 before it, so a load in period ``d`` of a line takes effect from period
-``d + 2``, and period ``d + 1`` may use the old or the new values. Loads are
-meant for the frame gap, when no line runs.
+``d + 2``, and period ``d + 1`` may use the old or the new values. A load
+applies in full to every line whose ``line_strobe`` is sampled at least 24
+cycles after the load. Loads are meant for the frame gap, when no line runs.
 
 2. APB registers
 ================

@@ -118,13 +118,17 @@ A regular pass does the following for each channel-zone.
 2. If ``E0 < EMIN``, skip the channel-zone: nothing else changes, and the skip
    counter of the pass increments.
 3. Ratio in Q2.14, truncated toward zero and clamped:
-   ``r = sign(E1) * min(16384, floor(|E1| * 16384 / E0))``.
+   ``r = sign(E1) * min(16384, floor(|E1| * 16384 / E0))``. If ``E0`` is 0,
+   which only ``EMIN = 0`` allows, ``r`` is ``16384 * sign(E1)``, and 0 when
+   ``E1`` is also 0.
 4. Centroid in unsigned Q1.13 by table and interpolation, where
    ``u = r + 16384`` (0 to 32768), ``i = u >> 9`` and ``g = u & 511``:
-   ``c = A[i] + (((A[i+1] - A[i]) * g) >>> 9)``, with ``A[64] = 0`` used at
-   ``i = 64``. The table is ``A[k] = round(8192 * arccos(k/32 - 1) / pi)`` for
-   ``k = 0..64``, so DC (``r = +1``) gives 0 and Nyquist (``r = -1``) gives
-   8192.
+   ``c = A[i] + (((A[i+1] - A[i]) * g) >>> 9)``. At ``i = 64``, ``g`` is 0,
+   so ``c = A[64] = 0``. The table is
+   ``A[k] = round(8192 * arccos(k/32 - 1) / pi)`` for ``k = 0..64``, so DC
+   (``r = +1``) gives 0 and Nyquist (``r = -1``) gives 8192. Two entries lie
+   within 0.001 of a rounding tie, so the whole table is listed in section
+   1.8.
 5. Smoothing: ``S = S + step(c - S, KS)``.
 6. Weight: ``w = clamp(WOFFSET + ((WSLOPE * S) >>> 13), 0, 1024)``.
 7. Targets: ``T[k] = P0[k] + (((P1[k] - P0[k]) * w) >>> 10)`` for ``k = 0..15``.
@@ -139,6 +143,10 @@ target while the two differ:
    step(d, K) = d                                   if K = 0
               = q = (d + 2^(K-1)) >>> K, then
                 q, or sign(d) if q = 0 and d != 0   if K > 0
+
+Energy terms of beats presented before the cycle of the starting
+``frame_strobe`` are in the sums that the pass reads. Terms of later beats may
+land before or after the read-and-clear of their channel-zone.
 
 A load pass initializes the block after reset, when the memories hold random
 data. For every channel-zone it writes ``E0 = E1 = 0``, clears the frozen flag,
@@ -162,7 +170,116 @@ first period) and saturates at 65,535. Zone and fraction for period ``d`` are
    frac(d) = 0 if zone(d) = 7, else acc(d) >> 6
 
 Zone starts need not be ordered, since the zone is a count. ``FSTEP`` has one
-12-bit entry for each of zones 0 to 6.
+12-bit entry for each of zones 0 to 6, and in zone 7 ``acc`` is 0. Once the
+depth has saturated at 65,535, every later period uses the zone and fraction
+of period 65,535.
+
+1.8 Centroid table
+------------------
+
+The table below lists ``A[k]``. Row ``k0`` holds ``A[k0]`` to ``A[k0+7]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k0
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 8192
+     - 7538
+     - 7265
+     - 7054
+     - 6874
+     - 6715
+     - 6569
+     - 6434
+
+   * - 8
+     - 6307
+     - 6187
+     - 6073
+     - 5963
+     - 5856
+     - 5754
+     - 5654
+     - 5556
+
+   * - 16
+     - 5461
+     - 5368
+     - 5277
+     - 5187
+     - 5098
+     - 5011
+     - 4925
+     - 4839
+
+   * - 24
+     - 4755
+     - 4671
+     - 4588
+     - 4505
+     - 4423
+     - 4341
+     - 4259
+     - 4178
+
+   * - 32
+     - 4096
+     - 4014
+     - 3933
+     - 3851
+     - 3769
+     - 3687
+     - 3604
+     - 3521
+
+   * - 40
+     - 3437
+     - 3353
+     - 3267
+     - 3181
+     - 3094
+     - 3005
+     - 2915
+     - 2824
+
+   * - 48
+     - 2731
+     - 2636
+     - 2538
+     - 2438
+     - 2336
+     - 2229
+     - 2119
+     - 2005
+
+   * - 56
+     - 1885
+     - 1758
+     - 1623
+     - 1477
+     - 1318
+     - 1138
+     - 927
+     - 654
+
+   * - 64
+     - 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 2. Architecture
 ===============

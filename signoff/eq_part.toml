@@ -1,0 +1,46 @@
+# ===========================================================================
+# eq_part.toml : sign-off configuration of the partition
+# ===========================================================================
+
+include = "signoff/eq_part.limits.toml"
+design  = "designs/eq_part.json"
+
+[vars]
+run = "build/flow/eq_part/results/asap7/eq_part/base"
+
+[files]
+synth = "$run/1_2_yosys.v"
+odb   = "$run/6_final.odb"
+gds   = "$run/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eq_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eq_part.shift.sdc"]
+
+# Macros
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# Scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
