@@ -24,24 +24,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "slough_eq_tb",
-    "files": ["tb/slough_eq_tb.sv"],
+    "files": [
+      "tb/slough_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=update",
+      "+test=limits",
+      "+test=convergence",
+      "+test=pass_streams",
+      "+test=depth",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=apb",
+      "+test=resets +seed=3",
+      "+test=reset_sweep +seed=4"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/eq_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_32x46", "eq_part"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "eq_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slough_eq/config.mk", "sdc": ["constraints/slough_eq.func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/slough_eq/config.mk",
+    "sdc": [
+      "constraints/slough_eq.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

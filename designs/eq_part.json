@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "slough_eq_tb",
     "files": [
@@ -33,16 +41,35 @@
       "tb/slough_eq_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/eq_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/eq_part/config.mk", "sdc": ["constraints/eq_part.func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/eq_part/config.mk",
+    "sdc": [
+      "constraints/eq_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -49,6 +49,7 @@ running.
 The chip must meet the following conditions.
 
 - ``line_strobe`` leads the first valid beat of a line by at least 8 clk_core cycles.
+- Two valid beats in consecutive cycles have beat numbers of opposite parity, so beat 0 of a line never follows an even beat in the cycle before (interface specification, section 1.2).
 - The frame gap is long enough for a pass: ``frame_strobe`` comes no sooner than 32,000 clk_core cycles after the previous one, and the stream is idle during the pass if the full update rate is wanted.
 - After reset, the host programs the configuration, writes ``APPLY``, and the chip gives a ``frame_strobe`` with ``CTRL.LOAD_PASS`` set before the first line, so that the tap and energy memories are initialized.
 - The sample input meets 400 ps of input delay and the output drives a beamformer input 400 ps before the next edge, both measured from the mean clock arrival at the port registers.

@@ -177,6 +177,14 @@ presented in cycle ``t`` is on ``out_data`` in cycle ``t + 16`` with
 low. The beat count advances only on valid beats, so gaps of any length may
 stand between beats.
 
+Each partition needs two cycles for a beat, so two valid beats in consecutive
+cycles must have beat numbers of opposite parity. A continuous stream always
+does. The first beat of a line (beat 0) must therefore not follow an even beat
+in the cycle before, and while ``line_strobe`` is high for several cycles,
+beats must not be presented in consecutive cycles between the first strobe's
+cycle ``t + 8`` and the last strobe's cycle ``t + 8``. The partitions check
+this rule with an assertion.
+
 1.3 Strobes
 -----------
 
@@ -195,7 +203,8 @@ pass is running, the core loads its shadow configuration at that edge. Then,
 if no pass is running and ``CTRL.UPDATE_EN`` (as just loaded) is 1, a pass
 starts, a load pass if ``CTRL.LOAD_PASS`` is 1 and a regular pass otherwise. A
 ``frame_strobe`` during a pass starts nothing, loads nothing and sets
-``STATUS.OVERRUN``.
+``STATUS.OVERRUN``. An APPLY written at least 8 clk_apb cycles before a
+``frame_strobe`` is loaded at that strobe if no pass is running.
 
 1.4 Effect of a configuration load on running logic
 ---------------------------------------------------
@@ -220,7 +229,8 @@ operation. ``apb_rdata`` is valid when ``apb_ready`` is high in a read; a read
 that ends with an error returns zero. Writes honour ``apb_strb`` byte by byte,
 except that a write to ``APPLY`` or ``IND_CMD`` needs byte 0 enabled and
 otherwise ends with an error and does nothing. ``apb_prot`` is accepted with
-any value.
+any value. A read of a write-only register ends without error and returns
+zero.
 
 An access ends with ``apb_slverr`` high, and changes nothing, in the following
 cases:
@@ -477,7 +487,8 @@ sampled at edge R0A+2. While in reset, ``apb_ready``, ``apb_slverr``,
 ``apb_rdata`` and ``apb_irq`` are zero.
 
 An APB reset returns every APB register to its reset value and cancels a
-pending APPLY, which the core then never loads. An indirect access in the core
+pending APPLY, which the core then never loads if ``rst_apb_n`` falls at least
+8 clk_core cycles before the ``frame_strobe`` is sampled. An indirect access in the core
 completes there and its result is dropped. The core keeps its shadow
 configuration, and the stream and any pass go on.
 
