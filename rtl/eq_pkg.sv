@@ -5,13 +5,15 @@
 package eq_pkg;
 
   // Stream
-  localparam int SAMPLE_W = 12;
-  localparam int RESULT_W = 16;
-  localparam int TAP_W    = 14;
-  localparam int TAPS     = 16;
-  localparam int SLOTS    = 16;
-  localparam int ZONES    = 8;
-  localparam int PARTS    = 8;
+  localparam int SAMPLE_W  = 12;
+  localparam int RESULT_W  = 16;
+  localparam int TAP_W     = 14;
+  localparam int TAPS      = 16;
+  localparam int SLOTS     = 16;
+  localparam int ZONES     = 8;
+  localparam int PARTS     = 8;
+  localparam int MAC_LANES = 8;
+  localparam int HALF      = TAPS / 2;
 
   // Chains
   localparam int CMD_W = 48;

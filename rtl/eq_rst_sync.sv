@@ -1,0 +1,28 @@
+// ===========================================================================
+// eq_rst_sync.sv : reset synchronizer, asynchronous assertion
+// ===========================================================================
+
+module eq_rst_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic first;
+  logic second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first  <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first  <= 1'b1;
+      second <= first;
+    end
+  end
+
+  // Scan controls the reset straight from the port
+  assign rst_sync_n = test_mode ? rst_n : second;
+
+endmodule
