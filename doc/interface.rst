@@ -240,7 +240,7 @@ cases:
 - a write to a shadowed register, or to ``APPLY``, while ``STATUS.APPLY_PENDING`` is 1,
 - a write to ``APPLY`` or ``IND_CMD`` while ``STATUS.CORE_RESET`` is 1,
 - an ``IND_CMD`` with an unused op code,
-- an ``IND_CMD`` during which the core enters reset (the access then ends within 8 clk_apb cycles).
+- an ``IND_CMD`` during which the core enters reset (the access then ends within 4 clk_apb cycles of the core reset).
 
 2.2 Register map
 ----------------
@@ -378,9 +378,13 @@ read as zero. All reset values are zero, except ``ID``.
 ``CORE_RESET`` come through a synchronizer and trail the core by up to three
 clk_apb cycles.
 
-``PASS_CYCLES`` counts clk_core cycles from the edge that samples the starting
-``frame_strobe`` to the end of the pass, which is the cycle in which the last
-tap step of the pass is written and its credit has returned to the engine.
+``PASS_CYCLES`` counts clk_core edges from the edge that samples the starting
+``frame_strobe`` to the edge at which the engine registers the last credit of
+the pass, which the partition returns once the last tap step is written. A
+pass counts as running from the edge after its starting ``frame_strobe``, so a
+strobe in the next cycle already sets ``OVERRUN``. A ``PASS_DONE`` or
+``OVERRUN`` event in the same cycle as a write that clears it leaves the bit
+set.
 ``PASS_CYCLES``, ``SKIP_COUNT`` and ``PASS_DONE`` change together, within
 three clk_apb cycles after the end of the pass. ``PASS_CYCLES`` saturates at
 65,535.
@@ -412,9 +416,13 @@ the operation is done.
      - ends with an error
 
 An indirect operation during a pass is served between two channel-zones of
-the pass, so it may wait for one channel-zone's engine time. A TAP_WR goes
-through the partition's target buffer and waits for its credit, like a tap
-step. A TAP_RD of a channel-zone whose tap step is being written returns the
+the pass, so it may wait for one channel-zone's engine time. An indirect read
+goes before the next channel-zone's read-and-clear. A TAP_WR goes through the
+partition's target buffer and waits for its credit, like a tap step, and goes
+before the next TGT sequence once it holds the credit. A TAP_WR is done, and
+its ``IND_CMD`` write ends, when the partition's credit for it returns.
+``IND_CMD`` bytes whose strobe is low keep the fields of the previous
+``IND_CMD``. A TAP_RD of a channel-zone whose tap step is being written returns the
 old or the new tap.
 
 3. Ordering rules
@@ -488,7 +496,12 @@ sampled at edge R0A+2. While in reset, ``apb_ready``, ``apb_slverr``,
 
 An APB reset returns every APB register to its reset value and cancels a
 pending APPLY, which the core then never loads if ``rst_apb_n`` falls at least
-8 clk_core cycles before the ``frame_strobe`` is sampled. An indirect access in the core
+8 clk_core cycles before the ``frame_strobe`` is sampled. The shadowed
+registers, ``IND_WDATA`` and the ``IND_CMD`` fields are cleared one clk_apb
+edge after the other registers, so that the core sees the reset before the
+data it may be loading changes. A ``PASS_DONE`` or ``OVERRUN`` event while the
+APB side is in reset is reported after the reset, and one whose report is in
+progress when the reset asserts is dropped. An indirect access in the core
 completes there and its result is dropped. The core keeps its shadow
 configuration, and the stream and any pass go on.
 

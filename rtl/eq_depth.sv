@@ -78,6 +78,10 @@ module eq_depth (
   // Zone pipeline
   // =========================================================================
 
+  // The stage count is part of the line-start timing. Five edges here and
+  // two in the stream controller put a new line on the beat sampled eight
+  // edges after the strobe, so a stage added here must be taken out there.
+
   logic       issue_q;
   logic       compare_valid;
   logic       compare_line;

@@ -175,14 +175,14 @@ module eq_energy
   // Accumulation reads at E9 and writes at E11. An engine operation takes a
   // cycle in which neither port is busy and no accumulation to its word sits
   // between read and write.
-  logic        op_pending;
-  logic [2:0]  op_kind;
-  logic [6:0]  op_address;
+  logic           op_pending;
+  logic [2:0]     op_kind;
+  logic [6:0]     op_address;
   logic [S_W-1:0] op_centroid;
-  logic        op_issue;
-  logic        op_reads;
-  logic        op_writes;
-  logic        op_read_issued;
+  logic           op_issue;
+  logic           op_reads;
+  logic           op_writes;
+  logic           op_read_issued;
 
   logic        rd_en;
   logic [6:0]  rd_addr;
@@ -233,7 +233,7 @@ module eq_energy
   end
 
   // ===========================================================================
-  // Stage 10: accumulate with freeze
+  // E11: accumulate with freeze
   // ===========================================================================
 
   logic [E0_W-1:0] old_e0;

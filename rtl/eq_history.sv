@@ -63,15 +63,15 @@ module eq_history
 
   // Word 1 (x[n-7] to x[n-14]) is read at E3 and word 0 (x[n] to x[n-6]) at
   // E4. Both are rewritten at E6 and E7.
-  logic              rd_en;
-  logic [4:0]        rd_addr;
-  logic [RAM_W-1:0]  rd_data;
-  logic              wr_en;
-  logic [4:0]        wr_addr;
-  logic [RAM_W-1:0]  wr_data;
-  logic [WORD_W-1:0] read_word;
-  logic [WORD_W-1:0] window_next;
-  logic [WORD_W-1:0] staged;
+  logic                rd_en;
+  logic [4:0]          rd_addr;
+  logic [RAM_W-1:0]    rd_data;
+  logic                wr_en;
+  logic [4:0]          wr_addr;
+  logic [RAM_W-1:0]    wr_data;
+  logic [WORD_W-1:0]   read_word;
+  logic [WORD_W-1:0]   window_next;
+  logic [WORD_W-1:0]   staged;
   logic [SAMPLE_W-1:0] oldest_kept;
 
   assign rd_en   = take || stage3_valid;

@@ -124,15 +124,15 @@ module eq_interp
     STEP_WRITE
   } step_state_t;
 
-  step_state_t            step_state;
-  logic                   step_half;
-  logic                   trd_pending;
-  logic [3:0]             trd_slot;
-  logic [2:0]             trd_zone;
-  logic [3:0]             trd_index;
-  logic [3:0]             slot3;
-  logic [2:0]             zone3;
-  logic [FRAC_W-1:0]      frac3;
+  step_state_t                step_state;
+  logic                       step_half;
+  logic                       trd_pending;
+  logic [3:0]                 trd_slot;
+  logic [2:0]                 trd_zone;
+  logic [3:0]                 trd_index;
+  logic [3:0]                 slot3;
+  logic [2:0]                 zone3;
+  logic [FRAC_W-1:0]          frac3;
   logic [HALF-1:0][TAP_W-1:0] new_taps;
 
   logic       fir_read;
@@ -145,7 +145,7 @@ module eq_interp
   logic [6:0] access_addr;
   logic       access_odd;
 
-  // FIR reads own the banks at E3 and E4; the tap step and TRD take the
+  // FIR reads own the banks at E3 and E4. The tap step and TRD take the
   // other cycles, the step first.
   assign fir_read   = take || stage3_valid;
   assign step_issue = !fir_read && (step_state == STEP_READ || step_state == STEP_WRITE);
@@ -356,9 +356,6 @@ module eq_interp
               step_state <= STEP_READ;
             step_half <= 1'b1;
           end
-        end
-        default: begin
-          step_state <= STEP_IDLE;
         end
       endcase
     end

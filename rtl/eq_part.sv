@@ -90,16 +90,16 @@ module eq_part
   // Command relay and decode
   // ===========================================================================
 
-  logic              cmd_valid_q;
-  logic [CMD_W-2:0]  cmd_data_q;
-  logic [2:0]        cmd_part;
-  logic [2:0]        cmd_op;
-  logic [40:0]       payload;
-  logic              cmd_own;
-  logic              cfg_load;
-  logic              tgt_write;
-  logic              trd_request;
-  logic              energy_request;
+  logic             cmd_valid_q;
+  logic [CMD_W-2:0] cmd_data_q;
+  logic [2:0]       cmd_part;
+  logic [2:0]       cmd_op;
+  logic [40:0]      payload;
+  logic             cmd_own;
+  logic             cfg_load;
+  logic             tgt_write;
+  logic             trd_request;
+  logic             energy_request;
 
   always_ff @(posedge clk_core) begin
     cmd_data_q <= cmd_in[CMD_W-2:0];
@@ -297,7 +297,8 @@ module eq_part
   // Scan
   // ===========================================================================
 
-  // Chains are stitched after placement.
+  // Chains are stitched after placement. test_mode has no use inside the
+  // partition, and scan_en reaches only the clock-gate test pins.
   assign scan_out = '0;
 
   // ===========================================================================

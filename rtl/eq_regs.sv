@@ -129,7 +129,8 @@ module eq_regs (
   assign word        = apb_addr[11:2];
   assign entry       = word[2:0];
   assign proto_index = word[3:0];
-  assign setup       = apb_sel && !apb_enable && !ind_wait;
+  // rst_n also blocks the bank, whose own reset starts one edge late
+  assign setup       = apb_sel && !apb_enable && !ind_wait && rst_n;
 
   assign hit_zone_start = word[9:3] == GROUP_ZSTART && entry != 3'd7;
   assign hit_frac_step  = word[9:3] == GROUP_FSTEP  && entry != 3'd7;

@@ -51,12 +51,12 @@ module eq_update
   input  logic [RET_W-1:0]  ret_in
 );
 
-  localparam logic [15:0] RATIO_ONE     = 16'd16384;
-  localparam logic [17:0] WEIGHT_MAX    = 18'd1024;
-  localparam logic [15:0] CYCLES_MAX    = 16'hFFFF;
-  localparam logic [1:0]  IND_TAP_RD    = 2'd0;
-  localparam logic [1:0]  IND_TAP_WR    = 2'd1;
-  localparam logic [3:0]  CENTROID_LAST = 4'd15;
+  localparam logic        [15:0] RATIO_ONE     = 16'd16384;
+  localparam logic signed [17:0] WEIGHT_MAX    = 18'sd1024;
+  localparam logic        [15:0] CYCLES_MAX    = 16'hFFFF;
+  localparam logic        [1:0]  IND_TAP_RD    = 2'd0;
+  localparam logic        [1:0]  IND_TAP_WR    = 2'd1;
+  localparam logic        [3:0]  CENTROID_LAST = 4'd15;
 
   // =========================================================================
   // Return chain input
@@ -296,7 +296,7 @@ module eq_update
   // =========================================================================
 
   // Restoring division, one quotient bit a cycle. |E1| >= E0 clamps to one,
-  // which also covers E0 = 0 when EMIN is 0.
+  // which also covers E0 = 0 when EMIN is 0 (E1 = 0 still gives zero).
   typedef enum logic [1:0] {DIV_IDLE, DIV_CHECK, DIV_LOOP, DIV_DONE} divide_state_t;
 
   divide_state_t divide_state;
@@ -306,7 +306,7 @@ module eq_update
   logic [24:0]   divide_shift;
   logic [14:0]   divide_quotient;
   logic [3:0]    divide_count;
-  logic          divide_neg;
+  logic          divide_negative;
   logic [13:0]   divide_s;
   logic [9:0]    divide_zone;
   logic          centroid_take;
@@ -348,18 +348,16 @@ module eq_update
   always_ff @(posedge engine_clk) begin
     case (divide_state)
       DIV_IDLE: begin
-        divide_magnitude  <= held_e1[24] ? -held_e1 : held_e1;
-        divide_neg  <= held_e1[24];
-        divide_e0   <= held_e0;
-        divide_s    <= held_s;
-        divide_zone <= held_zone;
+        divide_magnitude <= held_e1[24] ? -held_e1 : held_e1;
+        divide_negative  <= held_e1[24];
+        divide_e0        <= held_e0;
+        divide_s         <= held_s;
+        divide_zone      <= held_zone;
       end
       DIV_CHECK: begin
-        divide_remainder   <= divide_magnitude[23:0];
-        divide_count <= 4'd13;
-        if (divide_magnitude == '0) begin
-          divide_quotient <= '0;
-        end else if (divide_magnitude >= {1'b0, divide_e0}) begin
+        divide_remainder <= divide_magnitude[23:0];
+        divide_count     <= 4'd13;
+        if (divide_magnitude != '0 && divide_magnitude >= {1'b0, divide_e0}) begin
           divide_quotient <= RATIO_ONE[14:0];
         end else begin
           divide_quotient <= '0;
@@ -368,11 +366,11 @@ module eq_update
       DIV_LOOP: begin
         divide_count <= divide_count - 4'd1;
         if (divide_shift >= {1'b0, divide_e0}) begin
-          divide_remainder  <= 24'(divide_shift - {1'b0, divide_e0});
-          divide_quotient <= {divide_quotient[13:0], 1'b1};
+          divide_remainder <= 24'(divide_shift - {1'b0, divide_e0});
+          divide_quotient  <= {divide_quotient[13:0], 1'b1};
         end else begin
-          divide_remainder  <= divide_shift[23:0];
-          divide_quotient <= {divide_quotient[13:0], 1'b0};
+          divide_remainder <= divide_shift[23:0];
+          divide_quotient  <= {divide_quotient[13:0], 1'b0};
         end
       end
       default: begin
@@ -450,7 +448,7 @@ module eq_update
 
   always_ff @(posedge engine_clk) begin
     if (centroid_take) begin
-      ratio_u       <= divide_neg ? RATIO_ONE - 16'(divide_quotient) : RATIO_ONE + 16'(divide_quotient);
+      ratio_u       <= divide_negative ? RATIO_ONE - 16'(divide_quotient) : RATIO_ONE + 16'(divide_quotient);
       old_s         <= divide_s;
       centroid_zone <= divide_zone;
     end
