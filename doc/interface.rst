@@ -419,7 +419,9 @@ An indirect operation during a pass is served between two channel-zones of
 the pass, so it may wait for one channel-zone's engine time. An indirect read
 goes before the next channel-zone's read-and-clear. A TAP_WR goes through the
 partition's target buffer and waits for its credit, like a tap step, and goes
-before the next TGT sequence once it holds the credit. A TAP_WR is done, and
+before the next TGT sequence once it holds the credit. While beats arrive in
+every cycle, a TAP_RD or TAP_WR waits until the stream leaves a gap, and
+``apb_ready`` stays low until then. A TAP_WR is done, and
 its ``IND_CMD`` write ends, when the partition's credit for it returns.
 ``IND_CMD`` bytes whose strobe is low keep the fields of the previous
 ``IND_CMD``. A TAP_RD of a channel-zone whose tap step is being written returns the
@@ -438,8 +440,8 @@ resource.
      - Outcome
    * - FIR read and tap step on one tap bank
      - The FIR read wins. Tap step accesses use cycles with no FIR read. A tap step never falls between the two half reads of one output. Between the writes of half 0 and half 1, an output uses the new taps 0 to 7 and the old taps 8 to 15.
-   * - Read-and-clear and an accumulation in flight to the same energy word
-     - The read-and-clear waits until the accumulation is written, and returns it. Every sample's terms land either in the returned sums or in the cleared word, never in both and never lost.
+   * - Engine energy operation (ERC, ERD, SWR, EINIT) and an accumulation in flight to the same energy word
+     - The operation acts after any accumulation to its word whose read has been issued, and accumulations read later see its result. A read-and-clear therefore returns the accumulation. Every sample's terms land either in the returned sums or in the cleared word, never in both and never lost.
    * - Centroid write and accumulation on one energy word
      - They write disjoint fields, so both take effect.
    * - APB write to a shadowed register during a pending APPLY
@@ -643,6 +645,10 @@ it, and on CFG. The table below gives the ops.
      - unused
      -
      - ignored
+
+A partition holds one energy command (ERC, ERD, SWR, EINIT) and executes it
+within 6 cycles, so the engine sends energy commands to one partition at least
+8 cycles apart.
 
 In a TGT with load 1, an enabled tap is written with its target. With load 0
 it moves by the tap step of KT. A tap whose enable is 0 keeps its value. The

@@ -376,14 +376,16 @@ register (E1). The table below gives the stage at each edge.
      - macro read data registered (older half); newer half addresses sampled
    * - E5, E6
      - interpolation: difference times fraction, then add
-   * - E7, E8
-     - 12 x 14 multiply
+   * - E7
+     - partial products of each lane compressed to two rows
+   * - E8
+     - eight lanes compressed to two rows, with the rounding offset
    * - E9, E10
-     - eight-input adder tree
+     - the two halves added in carry-save form (the newer half one edge later)
    * - E11, E12
-     - accumulate halves (the newer half one edge later)
+     - carry-propagate add in two parts
    * - E13
-     - round and saturate to 16 bits
+     - saturate to 16 bits
    * - E14
      - spare stage for timing
    * - E15
@@ -437,9 +439,12 @@ other cycle has both ports free. The engine's energy accesses use those cycles.
 ------------------------------
 
 The tap banks are single-port and are read in every FIR cycle, so the tap step
-uses only cycles with no FIR read. Each partition holds a target buffer for
+uses only cycles with no FIR read. While beats arrive in every cycle, every
+cycle is a FIR cycle, so a tap step, a TAP_WR or a TAP_RD waits until the
+stream leaves a gap. Each partition holds a target buffer for
 the 16 targets of one channel-zone. When the buffer is full it drains: half 0
-is read and written, then half 1, each access in the next free cycle. A FIR
+is read and written, then half 1, each access in the first free cycle once its
+data is ready (a half is written at least 5 edges after its read). A FIR
 read can fall between the two writes, and then uses the new taps 0 to 7 with
 the old taps 8 to 15. When half 1 is written, the partition returns a credit.
 The engine holds one credit per partition and sends targets only while it
