@@ -309,7 +309,7 @@ synthesized (run record ``runs/``, first synthesis).
    * - partition
      - eq_part
      - 8 (u_part0 to u_part7)
-     - 25,000
+     - 25,000 planned, 35,645 synthesized
      - 50,000
 
 ``LANES`` sets the MAC lanes of a partition (4 to 8, two channels a lane). The
@@ -503,9 +503,9 @@ The top's own units are listed below.
 ---------------------
 
 The engine is pipelined in three stages: energy read and divide, centroid to
-weight, and target issue. The slowest stage takes at most 28 cycles per
-channel-zone, which gives a full pass of about 29,000 cycles against the
-32,000 required. The figure is measured on a regular pass with the stream idle
+weight, and target issue. The slowest stage, target issue, takes about 24
+cycles per channel-zone, which gives a full pass of 24,655 cycles against the
+32,000 required (bench run ``test=update``). The figure is measured on a regular pass with the stream idle
 and every channel-zone above ``EMIN``. If beats arrive during a pass, the FIR
 keeps priority and the pass stalls on credits; no command is lost.
 
@@ -627,7 +627,9 @@ from a top register to a partition register has 65% of the period outside the
 partition (30% planned for the top wire, the rest for clock skew and the top
 register's clock-to-output) and 35% inside. The partition's own constraints
 therefore set an input delay of 650 ps and an output delay of 650 ps on its
-data ports, against clk_core at its clock pin.
+data ports, counted from the mean clock arrival at the partition's port
+registers. In shift mode every port of both levels has 2.0 ns of input and
+output delay (40% of the 5 ns period on each side).
 
 4.4 Clock insertion
 -------------------
@@ -644,10 +646,11 @@ through the hierarchy must be at most 100 ps.
 
 The partition is placed at 54% utilization of its synthesized cells and
 macros. Its macro area is 4 x 361.2 (tap banks) + 280.9 (energy) + 3 x 102.1
-(history) = 2,032 um2. With the planned 25,000 cells at an average of 0.14 um2,
-the standard-cell area is about 3,500 um2, and the outline is
-(2,032 + 3,500) / 0.54 = 10,240 um2, about 88 x 116 um. The final outline is
-derived from the first synthesis (section 7).
+(history) = 2,032 um2. Synthesis gives 4,179 um2 of standard cells (section
+7), so the core is (2,032 + 4,179) / 0.54 = 11,502 um2. Its shape follows from
+the top, which must be 7:1 with eight partitions, seven 6 um channels, a 22 um
+west column and 6.5 um of strips: a core of 99.144 x 116.10 um (11,510 um2,
+54.0%) in a die of 100.224 x 117.18 um gives a top of about 866 x 124 um.
 
 The tap banks stand flush with the west and east edges, pins facing the core:
 the even bank mirrored (MY) on the west edge, the odd bank in R0 on the east

@@ -13,6 +13,24 @@ synth = "$run/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
 
+# Port budgets of the partition boundary (650 ps outside, 350 ps inside)
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
 # Modes
 
 [[mode]]

@@ -15,6 +15,26 @@ synth = "$run/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
 
+# Port budgets not in the specification's table
+
+[[timing.port]]
+name    = "clk_*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "rst_*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
 # Modes
 
 [[mode]]
