@@ -456,6 +456,8 @@ resource.
      - The FIR keeps priority; the pass stalls on credits and loses nothing, and PASS_CYCLES grows.
    * - Beat or strobe in the cycle of reset release
      - Section 4: the first accepted beat or strobe is the one sampled at edge R0+4.
+   * - TAP_WR during a pass, to a channel-zone of that pass
+     - The TAP_WR is served between two channel-zones. If the pass reaches that channel-zone after the TAP_WR is done, a regular pass steps the tap from the written value and a load pass overwrites it. Otherwise the written value stays.
    * - line_strobe and frame_strobe in one cycle
      - Both act, independently.
    * - Two returns on the return chain

@@ -61,7 +61,9 @@ GROUPS = [
     "apply_cancel", "random_start", "saturation", "ratio_limits",
     "energy_limits", "weight_clamp", "tap_step", "pass_with_gaps",
     "line_mid_pass", "taps_after_pass", "zone_crossing",
-    "reset_during_pass", "stream_after_update",
+    "reset_during_pass", "stream_after_update", "reset_mid_line",
+    "reset_period_end", "reset_line_in_flight", "load_weight_clamp",
+    "tap_write_in_pass", "small_steps",
 ]
 GROUP = {name: index for index, name in enumerate(GROUPS)}
 
@@ -695,6 +697,18 @@ def gen_limits():
 
     script.set_group("stream")
     script.line(12, sample)
+
+    # WLOAD above 1024 loads the taps of prototype 1
+    script.set_group("load_weight_clamp")
+    for wload, sstart in ((1025, 321), (2047, 8000)):
+        clamped = copy_config(cfg, wload=wload, sstart=sstart)
+        script.load(clamped)
+        for point in spread(32):
+            script.check_tap(*point)
+            assert script.model.tap(*point) == p1[point[3]]
+        for part, slot, zone, _ in spread(8):
+            script.check_energy(part, slot, zone)
+    script.line(6, sample)
     script.save()
 
 
@@ -738,7 +752,7 @@ def gen_convergence():
     target_weight = 512
     cfg = base_config(eshift=0, kt=6, ks=3, emin=1000, woffset=target_weight, wslope=0,
                       wload=target_weight, sstart=5000, zstart=[1, 2, 3, 4, 5, 6, 7],
-                      p0=random_taps(rng, 6000), p1=random_taps(rng, 6000))
+                      fstep=[0] * 7, p0=random_taps(rng, 6000), p1=random_taps(rng, 6000))
     script.set_group("load_pass")
     script.load(cfg)
     goal = eq.targets(cfg, target_weight)
@@ -754,7 +768,22 @@ def gen_convergence():
         script.write_tap(part, slot, zone, tap, value)
         points.append((part, slot, zone, tap))
     assert len(set(points)) == len(points)
-    active = {(part, slot) for part, slot, _, _ in points}
+    used = {(part, slot) for part, slot, _, _ in points}
+
+    # Every partition and tap position starts 1, 2, 4, 8 and 16 below the
+    # target, where a pass must still move the tap by one LSB.
+    script.set_group("small_steps")
+    small = []
+    for part in range(eq.PARTS):
+        slots = [slot for slot in range(eq.SLOTS) if (part, slot) not in used][:3]
+        for offset, slot in enumerate(slots):
+            zone = (part + 3 * offset) % eq.ZONES
+            for tap in range(eq.TAPS):
+                distance = 1 << ((tap + part + offset) % 5)
+                assert goal[tap] - distance >= -8192
+                script.write_tap(part, slot, zone, tap, goal[tap] - distance)
+            small.append((part, slot))
+    active = used | set(small)
 
     def energy_line(channel, period):
         part, slot = eq.part_slot_of(channel)
@@ -762,7 +791,22 @@ def gen_convergence():
             return 1200 if period % 2 else -900
         return 5 if period % 2 else -5
 
-    for kt in (6, 6, 1, 15):
+    idle_points = [point for point in spread(64) if point[:2] not in active]
+    assert len(idle_points) >= 32
+
+    # Zones of 16 periods at fraction 0, so that every tap of every zone
+    # reaches an output, and one that failed to move shows there.
+    long_zones = copy_config(cfg, update_en=0, load_pass=0, zstart=[16 * k for k in range(1, 8)])
+    short_zones = copy_config(cfg, update_en=0, load_pass=0)
+
+    def check_line():
+        script.set_group("small_steps")
+        script.load(long_zones)
+        script.line(8 * eq.TAPS, energy_line)
+        script.idle(30)
+        script.load(short_zones)
+
+    for round_index, kt in enumerate((6, 6, 1, 15)):
         script.set_group("stream")
         script.line(8, energy_line)
         script.idle(30)
@@ -771,11 +815,27 @@ def gen_convergence():
         script.configure(regular)
         script.apply(regular)
         script.frame_strobe()
+
+        # Indirect writes meet the reads of the pass, and the pass skips
+        # their channel-zones, so only the written value can remain.
+        script.set_group("tap_write_in_pass")
+        written = idle_points[8 * round_index:8 * round_index + 8]
+        for point in written:
+            script.write_tap(*point, rng.randint(-8192, 8191))
+        script.check_tap(*written[0])
+        script.read(ADDR_STATUS, STATUS_PASS_BUSY, STATUS_PASS_BUSY)
+
+        script.set_group("tap_step")
         script.wait_pass()
         for point in points:
             script.check_tap(*point)
         for part, slot, zone, _ in points[:6]:
             script.check_energy(part, slot, zone)
+        script.set_group("tap_write_in_pass")
+        for point in written:
+            script.check_tap(*point)
+        if round_index in (0, 3):
+            check_line()
 
     for part, slot, zone, tap in points[:6]:
         assert script.model.tap(part, slot, zone, tap) == goal[tap]
@@ -959,6 +1019,33 @@ def gen_depth():
             script.cycle(1, beat_word([sample(4 * beat + lane, (period + 5) % 64)
                                        for lane in range(4)]))
     script.idle(30)
+
+    # Core resets in mid-line. The taps differ by channel and zone, so a
+    # beat count, zone or history that outlives the reset shows at the output.
+    cases = (("reset_mid_line", 2 * eq.BEATS + 13, None),
+             ("reset_period_end", 3 * eq.BEATS, None),
+             ("reset_line_in_flight", 2 * eq.BEATS + 20, 3))
+    for name, beats, strobe_lead in cases:
+        script.set_group(name)
+        script.configure(other)
+        script.apply(other)
+        script.frame_strobe()
+        script.idle(CFG_SETTLE_CYCLES)
+        script.cycle(line=1)
+        script.idle(23)
+        for index in range(beats):
+            period, beat = divmod(index, eq.BEATS)
+            strobe = 1 if strobe_lead is not None and index == beats - strobe_lead else 0
+            script.cycle(1, beat_word([sample(4 * beat + lane, period + 7) for lane in range(4)]),
+                         line=strobe)
+        assert script.model.zone != 7
+        script.core_reset(lambda index: (0, 0, 0))
+        for index in range(3 * eq.BEATS):
+            period, beat = divmod(index, eq.BEATS)
+            script.cycle(1, beat_word([sample(4 * beat + lane, period + 50) for lane in range(4)]))
+        script.drain()
+        script.sync()
+        script.poll(ADDR_STATUS, 0, STATUS_CORE_RESET)
     script.save()
 
 
