@@ -45,12 +45,12 @@ The findings of both readings are listed below.
      - A floor step stops up to 2^KT - 1 LSB short of the target from below.
      - low
      - The step rounds to nearest and moves at least one LSB toward the target. Smoothing rounds the same way.
-     - ``test=limits`` (convergence from both sides)
+     - ``test=convergence`` (convergence from both sides, one-LSB steps)
    * - DR-5
      - A clock gate closed at power-up stays closed through a synchronous reset, so its group leaves reset with random control bits.
      - high
      - Every clock-gate enable includes the active reset, and the latch cycle counts in the minimum reset length.
-     - ``test=resets`` (reset in mid-traffic), four-state simulation
+     - ``test=resets`` and ``test=reset_sweep`` (reset in mid-traffic), ``scripts/fourstate.py``
    * - DR-6
      - An APB reset during a pending APPLY makes the core load values nobody applied. A core reset during an indirect read hangs PREADY.
      - high
@@ -70,7 +70,7 @@ The findings of both readings are listed below.
      - A line that starts late in a pass finds tap-step commands queued in the chain with no free bank cycle, so they are dropped or steal FIR reads.
      - high
      - A target buffer of one channel-zone in each partition, drained in free cycles, with one credit per partition.
-     - ``test=midpass`` (line starting mid-pass)
+     - ``test=pass_streams`` (line starting mid-pass)
    * - DR-10
      - The zone starts and fraction steps would run 370 um along the north strip to the stream controller.
      - medium
@@ -80,17 +80,17 @@ The findings of both readings are listed below.
      - Insertion delay has no budget, and the west column shares no clock path with ``u_part0``, giving skew on the chain paths from derates alone.
      - medium
      - Insertion budgets of 350 ps and 200 ps at SS, the west column fed from the trunk node nearest ``u_part0``, port delays from the mean arrival.
-     - skew and flat-timing scripts on the first routed run
+     - not covered yet: the skew and flat-timing scripts come with the first routed run of both levels
    * - DR-12
      - A west column of macros leaves no room on the side edge for the 122 chain and scan pins.
      - low
      - History register files at the middle of the north edge, with 15 um of each side edge kept free.
-     - floorplan check in CI (pin sides, free edge length)
+     - ``scripts/check_floorplan.tcl`` in CI (pin sides, macro keep-outs)
    * - R2-1
      - Two partitions whose target buffers drain one cycle apart insert their credits into the return chain in the same cycle at one register, so one credit is lost and the pass never ends. Idle-stream tests pass.
      - high
      - A partition inserts its own return only into an empty slot and holds it until then, so passing returns go first. An assertion in the partition checks that no return is overwritten.
-     - ``test=midpass`` (stream gaps of 0 to 40 cycles during a pass)
+     - ``test=pass_streams`` (stream gaps of 0 to 40 cycles during a pass), assertion in ``eq_part``
    * - R2-2
      - The history is never cleared, so the first 15 outputs of a line mix in random data after reset or the last echoes of the line before, and E1 adds a product with the previous line's last sample.
      - medium

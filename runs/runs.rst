@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. runs.rst : table of decisive implementation runs
+.. ===========================================================================
+
+==================
+slough-eq runs
+==================
+
+Each run that decided something has a short record in this folder. The table
+below gives the stage each reached and its figures. Timing is setup and hold
+at SS with OCV, the grade derate and the clock uncertainty, from the
+project's own reports (``flow/common/place_report.tcl``) with ideal clocks and
+placement parasitics. Areas are standard cells, taps and macros over the
+core. A dash means the stage that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - r01
+     - eq_part
+     - before fe0ec5c
+     - detailed placement
+     - -40.5
+     - -17,385
+     - -5.7
+     - -
+     - -
+     - 5,950 um2 design, 53%
+   * - r02
+     - eq_part
+     - b18585a
+     - detailed placement
+     - +116.9
+     - 0
+     - +8.2
+     - -
+     - -
+     - 6,742 um2 design, 58.2%
+
+Pictures are written by ``flow/common/image.tcl`` at the end of each level's
+report stage and reduced to 420 pixels wide with 32 colours for this folder
+(``convert -resize 420x -colors 32``).
