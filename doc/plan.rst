@@ -650,7 +650,8 @@ macros. Its macro area is 4 x 361.2 (tap banks) + 280.9 (energy) + 3 x 102.1
 7), so the core is (2,032 + 4,179) / 0.54 = 11,502 um2. Its shape follows from
 the top, which must be 7:1 with eight partitions, seven 6 um channels, a 22 um
 west column and 6.5 um of strips: a core of 99.144 x 116.10 um (11,510 um2,
-54.0%) in a die of 100.224 x 117.18 um gives a top of about 866 x 124 um.
+54.0%) in a die of 100.224 x 117.18 um. The west column later grew to 39.6 um
+for the top's synthesized area (section 5.2).
 
 The tap banks stand flush with the west and east edges, pins facing the core:
 the even bank mirrored (MY) on the west edge, the odd bank in R0 on the east
@@ -670,8 +671,11 @@ edge. Each side edge carries 122 chain and scan pins (48 + 66 + 8).
 5.2 Top
 -------
 
-The die is 7:1. The eight partitions stand in one row, ``u_part0`` at the west,
-all in R0, with 6 um channels between them. A top-level strip along the north
+The die is 886.41 x 126.63 um (7:1). The eight partitions stand in one row,
+``u_part0`` at the west, all in R0, at y = 2.16 um from x = 39.6 um with a
+pitch of 106.224 um (6 um channels). The south strip is 2.16 um, the north
+strip 7.29 um, the west column 39.6 um (sized for its synthesized cells and
+scan flops at 54%) and the east margin 3.0 um. A top-level strip along the north
 edge holds the input registers, the tag fan-out and the clock trunk, a strip
 along the south edge holds the output registers, and a column at the west
 holds the APB register file, the configuration crossing, the depth-zone timing
@@ -717,9 +721,9 @@ The first synthesis of each level is recorded here and in ``runs/``.
      - Run
    * - eq_part
      - 25,000
-     - not yet synthesized
-     -
+     - 34,869 first, 35,645 as placed
+     - r01, r02
    * - slough_eq (own)
      - 12,000
-     - not yet synthesized
-     -
+     - 20,296
+     - r03

@@ -46,6 +46,16 @@ core. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - 6,742 um2 design, 58.2%
+   * - r03
+     - slough_eq
+     - 8bc7f02
+     - detailed placement
+     - -11.3
+     - -18.4
+     - -272.8
+     - -
+     - -
+     - column 56.7%, strips 4.0% and 3.8%
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 420 pixels wide with 32 colours for this folder
