@@ -572,9 +572,11 @@ reset ports drive the reset directly.
 
 Every flop is a scan flop except those of the reset synchronizers, which need
 an asynchronous reset that no ASAP7 scan flop has. Each partition has eight
-chains. Top chain ``k`` runs through the top's own core-domain flops of chain
-``k`` and then ``u_part0`` to ``u_part7``, and leaves at ``scan_out[k]`` on the
-east edge. The clk_apb flops form one chain from ``scan_apb_in`` to
+chains. Top chain ``k`` runs from ``scan_in[k]`` through its share of the west
+column's core-domain flops, then through ``u_part0`` to ``u_part7``, taking
+its share of the top's flops in the strips and channels between the
+partitions it passes, and leaves at ``scan_out[k]`` on the east edge. Each
+top chain holds 247 to 249 of the top's flops. The clk_apb flops form one chain from ``scan_apb_in`` to
 ``scan_apb_out``. ASAP7's scan flop has only an inverted output, so a chain
 inverts at every stage, which the shift test allows for. Scan ports stand in
 the RTL with their outputs tied low, and the chains are stitched after
