@@ -26,9 +26,10 @@ KIT_HOME := /opt/orfs/flow/platforms/asap7
 KIT      := $(BUILD)/kit/asap7
 KIT_VTS  := LVT SLVT
 
-# $(call orfs,LEVEL) runs the installed ORFS on one level, from the root.
+# $(call orfs,LEVEL[,CONFIG]) runs the installed ORFS on one level, from the
+# root, with flow/LEVEL/config.mk or the named file beside it.
 orfs = cd $(ROOT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/$(if $(2),$(2),config.mk) \
 	WORK_HOME=$(BUILD)/flow/$(1) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
@@ -114,7 +115,7 @@ $(PART_STAMPS)/report.done: $(PART_STAMPS)/report.hash $(PART_STAMPS)/place.done
 	$(call orfs,eq_part) run RUN_SCRIPT=$(ROOT)/flow/common/place_report.tcl \
 		EQ_REPORT_SDC=$(ROOT)/constraints/eq_part.func.sdc RUN_LOG_NAME_STEM=3_9_place_report
 	$(call orfs,eq_part) run RUN_SCRIPT=$(ROOT)/flow/common/image.tcl \
-		EQ_IMAGE=$(PART_WORK)/eq_part.place.png RUN_LOG_NAME_STEM=3_9_image
+		EQ_IMAGE_DB=3_place.odb EQ_IMAGE=$(PART_WORK)/eq_part.place.png RUN_LOG_NAME_STEM=3_9_image
 	$(call orfs,eq_part) elapsed | tee $(PART_WORK)/eq_part.elapsed.txt
 	cp $< $@
 
@@ -126,3 +127,96 @@ eq_part-check: $(PART_STAMPS)/report.done
 		timeout 900 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 eq_part-ci: eq_part-check
+
+# ---------------------------------------------------------------------------
+# eq_part clock tree to GDS
+# ---------------------------------------------------------------------------
+
+PART_BACKEND := flow/eq_part/backend.mk
+PART_VIEWS   := $(PART_WORK)/views
+
+.PHONY: eq_part-cts eq_part-grt eq_part-route eq_part-final eq_part-views
+
+eq_part-cts:   $(PART_STAMPS)/cts.done
+eq_part-grt:   $(PART_STAMPS)/grt.done
+eq_part-route: $(PART_STAMPS)/route.done
+eq_part-final: $(PART_STAMPS)/final.done
+eq_part-views: $(PART_STAMPS)/views.done
+
+$(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.hash FORCE
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl,)
+
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
+	$(call orfs,eq_part,backend.mk) clean_cts
+	$(call orfs,eq_part,backend.mk) do-cts
+	cp $< $@
+
+# Global routing stops here, so that overflow and timing can be judged
+# before the detailed router starts.
+$(PART_STAMPS)/grt.hash: $(PART_STAMPS)/cts.hash FORCE
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl,)
+
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.hash $(PART_STAMPS)/cts.done
+	$(call orfs,eq_part,backend.mk) clean_route
+	$(call orfs,eq_part,backend.mk) do-grt
+	cp $< $@
+
+$(PART_STAMPS)/route.hash: $(PART_STAMPS)/grt.hash FORCE
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/grt.hash,)
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.hash $(PART_STAMPS)/grt.done
+	$(call orfs,eq_part,backend.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+$(PART_STAMPS)/final.hash: $(PART_STAMPS)/route.hash FORCE
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/route.hash flow/common/image.tcl,)
+
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash $(PART_STAMPS)/route.done
+	$(call orfs,eq_part,backend.mk) clean_finish
+	$(call orfs,eq_part,backend.mk) do-finish
+	$(call orfs,eq_part,backend.mk) do-gds
+	$(call orfs,eq_part,backend.mk) run RUN_SCRIPT=$(ROOT)/flow/common/image.tcl \
+		EQ_IMAGE_DB=6_final.odb EQ_IMAGE=$(PART_WORK)/eq_part.final.png RUN_LOG_NAME_STEM=6_9_image
+	$(call orfs,eq_part,backend.mk) elapsed | tee $(PART_WORK)/eq_part.elapsed.txt
+	cp $< $@
+
+# Views for the top, one openroad session a corner, so that no view takes
+# another corner's clock-to-output.
+$(PART_STAMPS)/views.hash: $(PART_STAMPS)/final.hash FORCE
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/final.hash flow/eq_part/views.tcl,)
+
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/final.done
+	rm -rf $(PART_VIEWS)
+	mkdir -p $(PART_VIEWS)
+	for corner in SS TT FF; do \
+		EQ_VIEW_CORNER=$$corner EQ_VIEW_DIR=$(PART_VIEWS) EQ_VIEW_ODB=$(PART_RESULTS)/6_final.odb \
+		LIB_DIR=$(KIT)/lib/NLDM \
+		timeout 1800 /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eq_part/views.tcl \
+			> $(PART_VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(PART_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $< $@
+
+# Clock pin slew at every corner and mode, and the trunk layers' share of
+# the wire above the leaf level, on the routed partition.
+PART_CLOCK_SLEW_PS  := 60
+PART_TRUNK_SHARE    := 95
+
+.PHONY: eq_part-clock
+eq_part-clock: $(PART_STAMPS)/final.done
+	mkdir -p $(PART_WORK)/clock
+	for corner in SS TT FF; do for mode in func shift; do \
+		EQ_CHECK_CORNER=$$corner EQ_CHECK_MODE=$$mode EQ_CHECK_ODB=$(PART_RESULTS)/6_final.odb \
+		EQ_CLOCK_SLEW_PS=$(PART_CLOCK_SLEW_PS) EQ_TRUNK_SHARE_PCT=$(PART_TRUNK_SHARE) EQ_TRUNK_LAYERS=M5-M6 \
+		LIB_DIR=$(KIT)/lib/NLDM \
+		timeout 900 openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/common/clock_check.tcl \
+			> $(PART_WORK)/clock/clock_$${corner}_$$mode.log 2>&1 \
+			|| { tail -30 $(PART_WORK)/clock/clock_$${corner}_$$mode.log; exit 1; }; \
+		grep -h "^clock pins\|^nets above" $(PART_WORK)/clock/clock_$${corner}_$$mode.log | sed "s/^/$$corner $$mode: /"; \
+	done; done
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+
+-include flow/slough_eq/rules.mk

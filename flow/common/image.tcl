@@ -1,8 +1,12 @@
 # ===========================================================================
-# image.tcl : placement picture for the documents
+# image.tcl : layout picture for the documents
 # ===========================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set image_db 3_place.odb
+if {[info exists ::env(EQ_IMAGE_DB)]} {
+    set image_db $::env(EQ_IMAGE_DB)
+}
+read_db $::env(RESULTS_DIR)/$image_db
 
 # The headless renderer takes display options per call. The GUI session
 # fails to write images offscreen.

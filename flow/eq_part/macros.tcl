@@ -97,19 +97,23 @@ place_macro -macro_name [[lindex $energy 0] getName] \
 
 # Both banks stand at the same height, right below the energy register file,
 # so that the interpolators between them see equal wires from each bank.
+# The two macros of a bank are kept apart by the same gap: rd_out[0] lies on
+# the bottom edge, and against an abutting macro its M4 access breaks the
+# spacing rule.
 set bank_top    [expr {$energy_y - $stack_gap}]
-set bank_bottom [expr {$bank_top - 2 * $tap_height}]
+set bank_pitch  [expr {$tap_height + $stack_gap}]
+set bank_bottom [expr {$bank_top - $tap_height - $bank_pitch}]
 if {$bank_bottom - $core_ly < $pin_zone + $halo_y} {
     utl::error FLW 924 "macros: the outline leaves [format %.1f [expr {$bank_bottom - $core_ly}]] um below the tap banks, $pin_zone um are needed for the chain pins"
 }
 
 foreach inst $even_bank row {0 1} {
     place_macro -macro_name [$inst getName] \
-        -location [list $core_lx [expr {$bank_bottom + $row * $tap_height}]] -orientation MY
+        -location [list $core_lx [expr {$bank_bottom + $row * $bank_pitch}]] -orientation MY
 }
 foreach inst $odd_bank row {0 1} {
     place_macro -macro_name [$inst getName] \
-        -location [list [expr {$core_ux - $tap_width}] [expr {$bank_bottom + $row * $tap_height}]] -orientation R0
+        -location [list [expr {$core_ux - $tap_width}] [expr {$bank_bottom + $row * $bank_pitch}]] -orientation R0
 }
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,324 @@
+# ===========================================================================
+# cts_after.tcl : macro clocks, constraints, timing repair
+# ===========================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Leaves of each macro clock net
+# ---------------------------------------------------------------------------
+
+# The tree builder kept the original net between the clock source and the
+# first buffer. Its leaves are the nets that the buffers below it drive
+# and that reach a register clock pin. A gate or an inverter ends the walk,
+# so every leaf has the polarity and gating of the original net.
+proc clock_leaves {root} {
+    set leaves  {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                    lappend pending $output
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+proc input_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input ne "NULL"} {
+                return [$input getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# ---------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ---------------------------------------------------------------------------
+
+# A macro clock pin loads 25 fF, too much for a register leaf. Each macro
+# gets a buffer of its own beside its clock pins. These buffers hang on one
+# branch buffer, driven from the net two levels above the register leaf
+# nearest the macros' center, so that the macros stand at the leaf level of
+# the register tree without loading its upper nets.
+if {![info exists ::macro_clock_pins] || [llength $::macro_clock_pins] == 0} {
+    utl::error FLW 973 "cts_after: no macro clock pins were recorded before the tree"
+}
+
+set db            [ord::get_db]
+set macro_master  [$db findMaster $::env(EQ_MACRO_CLOCK_CELL)]
+set branch_master [$db findMaster $::env(EQ_MACRO_BRANCH_CELL)]
+if {$macro_master eq "NULL" || $branch_master eq "NULL"} {
+    utl::error FLW 977 "cts_after: no $::env(EQ_MACRO_CLOCK_CELL) or $::env(EQ_MACRO_BRANCH_CELL) in the libraries"
+}
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set gap  [expr {round(4.0 * $dbu)}]
+
+set groups [dict create]
+foreach record $::macro_clock_pins {
+    lassign $record inst_name pin_name net_name
+    dict lappend groups [list $inst_name $net_name] $pin_name
+}
+
+# Macro buffers by original clock net
+set branches [dict create]
+dict for {key pin_names} $groups {
+    lassign $key inst_name net_name
+    set inst [$block findInst $inst_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+    if {!$found} {
+        utl::error FLW 978 "cts_after: $inst_name/[lindex $pin_names 0] has no shape"
+    }
+
+    # The buffer goes just outside the macro, level with its clock pins.
+    set box [$inst getBBox]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $gap - [$macro_master getWidth]}]
+    } else {
+        set x [expr {[$box xMax] + $gap}]
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [$macro_master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$macro_master getHeight], $pin_y))}]
+
+    set name   "clock_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend branches $net_name [list $buffer $pin_x $pin_y]
+}
+
+# One branch a clock net
+dict for {net_name members} $branches {
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+        utl::error FLW 974 "cts_after: clock net $net_name is gone"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        lassign $member buffer pin_x pin_y
+        incr sum_x $pin_x
+        incr sum_y $pin_y
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaves $root] {
+        lassign [driver_location $leaf] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 975 "cts_after: no register leaf on $net_name"
+    }
+    set source [input_net $best]
+    if {$source ne "NULL" && $source ne $root && [input_net $source] ne "NULL"} {
+        set source [input_net $source]
+    }
+    if {$source eq "NULL"} {
+        utl::error FLW 979 "cts_after: no net above the leaf [$best getName]"
+    }
+
+    set name   "clock_macro_branch_[regsub -all {[^A-Za-z0-9]+} $net_name _]"
+    set branch [odb::dbInst_create $block $branch_master $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$branch findITerm A] connect $source
+    [$branch findITerm Y] connect $net
+    foreach member $members {
+        [[lindex $member 0] findITerm A] connect $net
+    }
+    $branch setLocation \
+        [expr {max([$core xMin], min([$core xMax] - [$branch_master getWidth], $center_x))}] \
+        [expr {max([$core yMin], min([$core yMax] - [$branch_master getHeight], $center_y))}]
+    $branch setPlacementStatus PLACED
+    utl::info FLW 976 [format "cts_after: %d macro clock buffers on %s, from %s" \
+        [llength $members] $name [$source getName]]
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Long clock nets split
+# ---------------------------------------------------------------------------
+
+# The tree builder stops dividing a region at 15 clusters, so in the sparse
+# register tree one net can reach leaves across half the block, with more
+# than 60 ps at its far end. The farther half of such a net's loads moves
+# to a copy of its driver placed among them, fed from the driver's own
+# input, so that those loads keep their level in the tree.
+proc load_slew {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    return $slew
+}
+
+set split_master [[ord::get_db] findMaster $::env(EQ_CLOCK_SPLIT_CELL)]
+if {$split_master eq "NULL"} {
+    utl::error FLW 984 "cts_after: no $::env(EQ_CLOCK_SPLIT_CELL) in the libraries"
+}
+set slew_target $::env(EQ_CLOCK_SLEW_TARGET)
+set split_count 0
+estimate_parasitics -placement
+
+set pending {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        lappend pending [[$block findBTerm [get_full_name $port]] getNet]
+    }
+}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver ""
+    set loads  {}
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        lappend loads $iterm
+        set worst [expr {max($worst, [load_slew $iterm])}]
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 4 || $worst <= $slew_target} {
+        continue
+    }
+
+    lassign [$driver getLocation] driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+        incr sum_x [lindex $item 2]
+        incr sum_y [lindex $item 3]
+    }
+
+    set source $net
+    set input  [$driver findITerm A]
+    if {[regexp {^BUF} [[$driver getMaster] getName]] && [$input getNet] ne "NULL"} {
+        set source [$input getNet]
+    }
+
+    set name   "clock_split_$split_count"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $branch
+    foreach item $far {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 985 [format "cts_after: %s from %s takes %d of %d loads of %s, worst %.1f ps" \
+        $name [$source getName] [llength $far] [llength $loads] [$net getName] $worst]
+    incr split_count
+}
+detailed_placement
+utl::info FLW 986 "cts_after: $split_count clock nets split"
+
+# ---------------------------------------------------------------------------
+# Constraints against the built tree
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, which exists only
+# now. The flow's SDC path is no longer in SDC_FILE at this stage.
+set ::clock_tree_built 1
+source $::env(EQ_FLOW_SDC)
+set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ---------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+puts "== timing after the tree"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+puts "setup failing endpoints [sta::endpoint_violation_count max]"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+puts "hold failing endpoints [sta::endpoint_violation_count min]"
+foreach scene {slow fast} {
+    puts "== worst endpoints at $scene"
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 5 -digits 1
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 5 -digits 1
+}
+puts "== clock"
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
