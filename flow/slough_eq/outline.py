@@ -33,6 +33,12 @@ COLUMN_MODULES = ["u_regs", "u_cfg_sync", "u_depth", "u_update",
 # A scan flop (SDFHx1) is one site wider than the flop it replaces.
 SCAN_GROWTH_UM2 = 1.35 * ROW - 1.08 * ROW
 
+# The 300 ps hold uncertainty of clk_apb takes about eleven HB4xp67 on
+# every clk_apb register input after the tree. The first tree of the top
+# added 10,083 of them, 1,029 um2, all in the column, where global routing
+# then overflowed.
+APB_HOLD_UM2 = 1030.0
+
 
 def fail(message):
     print(f"outline.py: ERROR: {message}", file=sys.stderr)
@@ -99,8 +105,9 @@ def main():
     if missing:
         fail(f"modules missing from the synthesis report: {', '.join(missing)}")
 
-    # The column holds nearly every flop, so it takes the whole scan growth.
-    column_cells = sum(areas[name] for name in COLUMN_MODULES) + flops * SCAN_GROWTH_UM2
+    # The column holds nearly every flop, so it takes the whole scan growth,
+    # and the clk_apb hold cells.
+    column_cells = sum(areas[name] for name in COLUMN_MODULES) + flops * SCAN_GROWTH_UM2 + APB_HOLD_UM2
 
     # Partition origins stay on the pin grid, so the channel is the smallest
     # width of at least 6 um that keeps the pitch on that grid.
@@ -158,7 +165,7 @@ def main():
         ("die", f"{width:.3f} x {height:.3f} um ({width / height:.3f} : 1)"),
         ("west column", f"{column:.3f} um"),
         ("east margin", f"{east:.3f} um"),
-        ("column cells (synthesis + scan)", f"{column_cells:.1f} um2"),
+        ("column cells (synthesis, scan, hold)", f"{column_cells:.1f} um2"),
         ("column utilization", f"{column_cells / (column * height):.3f}"),
         ("other own cells (synthesis)", f"{other_cells:.1f} um2"),
         ("strip and channel area", f"{strip_area + channel_area:.1f} um2"),

@@ -1,5 +1,5 @@
 # ===========================================================================
-# rules.mk : slough_eq stages, from partition views to placement
+# rules.mk : slough_eq stages, from partition views to GDS
 # ===========================================================================
 
 # Included by the top-level Makefile, whose ROOT, BUILD, FLOW_HOME, PYTHON,
@@ -26,6 +26,7 @@ top_orfs = cd $(ROOT) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefi
 TOP_SYNTH_SETTINGS = $(shell sed -n '1,/^\# Floorplan/p' $(ROOT)/$(TOP_CONFIG) | sha256sum)
 
 .PHONY: slough_eq-abstract slough_eq-synth slough_eq-floorplan slough_eq-place slough_eq-report
+.PHONY: slough_eq-routed-views slough_eq-cts slough_eq-grt slough_eq-route slough_eq-final
 
 slough_eq-abstract:  $(TOP_STAMPS)/abstract.done
 slough_eq-synth:     $(TOP_STAMPS)/synth.done
@@ -111,4 +112,102 @@ $(TOP_STAMPS)/report.done: $(TOP_STAMPS)/report.hash $(TOP_STAMPS)/place.done
 	$(call top_orfs) run RUN_SCRIPT=$(ROOT)/flow/common/image.tcl \
 		EQ_IMAGE=$(TOP_WORK)/slough_eq.place.png RUN_LOG_NAME_STEM=3_9_image
 	$(call top_orfs) elapsed | tee $(TOP_WORK)/slough_eq.elapsed.txt
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Timing views from the tree on
+# ---------------------------------------------------------------------------
+
+# The partition's own routed views win once they exist. Before that, the
+# top reads the placed abstract, or EQ_TIMING_VIEWS=$(TOP_ROUTED_VIEWS)
+# after slough_eq-routed-views has written views of the partition's
+# latest routed database.
+TOP_BACKEND      := flow/slough_eq/backend.mk
+PART_VIEWS_READY := $(wildcard $(BUILD)/flow/eq_part/views/eq_part_SS.lib)
+TOP_ROUTED_VIEWS := $(TOP_WORK)/abstract_routed
+EQ_TIMING_VIEWS  ?= $(if $(PART_VIEWS_READY),$(BUILD)/flow/eq_part/views,$(TOP_VIEWS))
+TOP_RESULTS      := $(TOP_WORK)/results/asap7/slough_eq/base
+TOP_LOGS         := $(TOP_WORK)/logs/asap7/slough_eq/base
+
+top_backend = $(call top_orfs) DESIGN_CONFIG=$(ROOT)/$(TOP_BACKEND) EQ_TIMING_VIEWS=$(EQ_TIMING_VIEWS)
+
+# $(call top_stage_report,STAGE,DB) times the database at SS and FF, one
+# session a corner, and measures the clock network.
+define top_stage_report
+	for corner in SS FF; do \
+		$(call top_backend) run RUN_SCRIPT=$(ROOT)/flow/slough_eq/stage_report.tcl \
+			EQ_REPORT_CORNER=$$corner EQ_REPORT_DB=$(2) RUN_LOG_NAME_STEM=$(1)_report_$$corner \
+			|| exit 1; \
+	done
+endef
+
+slough_eq-routed-views:
+	test -f $(PART_RESULTS)/6_final.odb -a -f $(PART_RESULTS)/6_final.spef
+	rm -rf $(TOP_ROUTED_VIEWS)
+	mkdir -p $(TOP_ROUTED_VIEWS)
+	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(TOP_ROUTED_VIEWS)/
+	for corner in SS TT FF; do \
+		cd $(ROOT) && EQ_ABSTRACT_CORNER=$$corner EQ_ABSTRACT_DIR=$(TOP_ROUTED_VIEWS) \
+		EQ_ABSTRACT_ODB=$(TOP_ROUTED_VIEWS)/6_final.odb \
+		LIB_DIR=$(KIT)/lib/NLDM PLATFORM_DIR=$(KIT_HOME) \
+		timeout 900 openroad -no_init -no_splash -exit -threads $(TOP_CORES) flow/slough_eq/abstract.tcl \
+			> $(TOP_ROUTED_VIEWS)/abstract_$$corner.log 2>&1 \
+			|| { tail -20 $(TOP_ROUTED_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+slough_eq-cts:   $(TOP_STAMPS)/cts.done
+slough_eq-grt:   $(TOP_STAMPS)/grt.done
+slough_eq-route: $(TOP_STAMPS)/route.done
+slough_eq-final: $(TOP_STAMPS)/final.done
+
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/stage_report.tcl $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
+	$(call top_backend) clean_cts
+	$(call top_backend) do-cts
+	$(call top_stage_report,4_9,4_cts.odb)
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global routing stops here, so that overflow and timing can be judged
+# before the detailed router starts.
+$(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl,)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
+	$(call top_backend) clean_route
+	$(call top_backend) do-grt
+	$(call top_stage_report,5_9,5_1_grt.odb)
+	cp $< $@
+
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/grt.hash,)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
+	$(call top_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Final database, GDS and picture
+# ---------------------------------------------------------------------------
+
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/route.hash flow/common/image.tcl,$(wildcard $(PART_RESULTS)/6_final.gds))
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
+	$(call top_backend) clean_finish
+	$(call top_backend) do-finish
+	$(call top_backend) do-gds
+	$(call top_stage_report,6_9,6_final.odb)
+	$(call top_backend) run RUN_SCRIPT=$(ROOT)/flow/common/image.tcl \
+		EQ_IMAGE_DB=6_final.odb EQ_IMAGE=$(TOP_WORK)/slough_eq.final.png RUN_LOG_NAME_STEM=6_9_image
+	$(call top_backend) elapsed | tee $(TOP_WORK)/slough_eq.elapsed.txt
 	cp $< $@

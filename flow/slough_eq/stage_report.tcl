@@ -1,0 +1,253 @@
+# ===========================================================================
+# stage_report.tcl : timing, skew and clock slew of one corner
+# ===========================================================================
+
+# One corner a session, as sign-off times them. The session fails on a
+# missing view, database or report section.
+
+set corner  $::env(EQ_REPORT_CORNER)
+set db_name $::env(EQ_REPORT_DB)
+set views   $::env(EQ_TIMING_VIEWS)
+set limit   60.0
+
+switch -- $corner {
+    SS      { set ::env(SIGNOFF_ROLE) slow }
+    FF      { set ::env(SIGNOFF_ROLE) fast }
+    default { utl::error FLW 1120 "stage_report: unknown corner '$corner'" }
+}
+
+# ---------------------------------------------------------------------------
+# Libraries, database and parasitics
+# ---------------------------------------------------------------------------
+
+set lib_dir $::env(LIB_DIR)
+foreach vt {LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
+        if {[llength $found] != 1} {
+            utl::error FLW 1121 "stage_report: [llength $found] $family $vt $corner libraries in $lib_dir"
+        }
+        read_liberty [lindex $found 0]
+    }
+}
+set view_file $views/eq_part_$corner.lib
+if {![file exists $view_file]} {
+    utl::error FLW 1122 "stage_report: no partition view $view_file"
+}
+read_liberty $view_file
+
+set db_file $::env(RESULTS_DIR)/$db_name
+if {![file exists $db_file]} {
+    utl::error FLW 1123 "stage_report: no database $db_file"
+}
+read_db $db_file
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(EQ_FUNC_SDC)
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_data  [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+set_false_path -hold -to $scan_data
+
+set spef_file [file rootname $db_file].spef
+if {[file exists $spef_file]} {
+    read_spef $spef_file
+    set parasitics "extracted"
+} else {
+    source $::env(LAYER_PARASITICS_FILE)
+    set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+puts "== stage $db_name at $corner, $parasitics, views from $views"
+
+# ---------------------------------------------------------------------------
+# Timing by mode
+# ---------------------------------------------------------------------------
+
+proc report_mode {mode} {
+    puts "== timing $mode"
+    foreach {check side} {setup max hold min} {
+        puts [format "%-5s wns %8.1f ps  tns %10.1f ps  failing %5d" $check \
+            [expr {[sta::worst_slack_cmd $side] * 1e12}] \
+            [expr {[sta::total_negative_slack_cmd $side] * 1e12}] \
+            [sta::endpoint_violation_count $side]]
+    }
+    report_checks -path_delay max -format end -group_path_count 3 -digits 1
+    report_checks -path_delay min -format end -group_path_count 3 -digits 1
+}
+
+report_mode func
+
+# ---------------------------------------------------------------------------
+# Partition pins against the top's registers
+# ---------------------------------------------------------------------------
+
+# The partition's own insertion is the mean of the clock tree paths in its
+# view. A partition register then sees the pin arrival plus that figure.
+set handle [open $view_file]
+set liberty [read $handle]
+close $handle
+set tree_paths {}
+foreach side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}]
+    if {![regexp $pattern $liberty -> value]} {
+        utl::error FLW 1124 "stage_report: $view_file has no $side clock tree path"
+    }
+    lappend tree_paths $value
+}
+set inside [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+if {![dict exists $latencies clk_core]} {
+    utl::error FLW 1125 "stage_report: no clk_core register latency"
+}
+set top_times {}
+dict for {pin corners} [dict get $latencies clk_core] {
+    dict for {scene seconds} $corners {
+        lappend top_times [expr {$seconds * 1e12}]
+    }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+puts "== clock skew clk_core"
+puts [format "top registers %d, arrival min %.1f mean %.1f max %.1f ps" [llength $top_times] \
+    [tcl::mathfunc::min {*}$top_times] $top_mean [tcl::mathfunc::max {*}$top_times]]
+puts [format "partition insertion from view %.1f ps (tree paths %.1f to %.1f)" $inside {*}$tree_paths]
+
+set worst_offset 0.0
+foreach inst [lsort [get_cells -filter "ref_name == eq_part"]] {
+    set name   [get_full_name $inst]
+    set vertex [lindex [[get_pins $name/clk_core] vertices] 0]
+    set pin_times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $pin_times clk_core]} {
+        utl::error FLW 1126 "stage_report: no clock at $name/clk_core"
+    }
+    set pin_time [expr {[lindex [dict values [dict get $pin_times clk_core]] 0] * 1e12}]
+    set offset [expr {$pin_time + $inside - $top_mean}]
+    if {abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+    }
+    puts [format "%-8s pin %6.1f ps, registers %6.1f ps, against top mean %+6.1f ps" \
+        $name $pin_time [expr {$pin_time + $inside}] $offset]
+}
+puts [format "worst partition offset %+.1f ps" $worst_offset]
+
+# ---------------------------------------------------------------------------
+# Clock pin slew
+# ---------------------------------------------------------------------------
+
+# A net whose loads are all tree buffers lies above the leaf level.
+set clock_pins {}
+set trunk_nets {}
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            set only_buffers 1
+            foreach iterm [$net getITerms] {
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set output NULL
+                if {[regexp {^BUF} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set only_buffers 0
+                    set output [[$inst findITerm GCLK] getNet]
+                } else {
+                    set only_buffers 0
+                }
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+            if {$only_buffers} {
+                lappend trunk_nets $net
+            }
+        }
+    }
+}
+
+set over 0
+set worst 0.0
+set worst_at ""
+foreach name [lsort -unique $clock_pins] {
+    set pin [get_pins $name]
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_at $name
+    }
+    if {$slew > $limit} {
+        incr over
+    }
+}
+puts "== clock slew"
+puts [format "clock pins %d, over %.0f ps %d, worst %.1f ps at %s" \
+    [llength [lsort -unique $clock_pins]] $limit $over $worst $worst_at]
+
+# ---------------------------------------------------------------------------
+# Trunk layers
+# ---------------------------------------------------------------------------
+
+# Routed wire of the nets above the leaf level, by layer. Each segment
+# counts its centre line, so the width is taken off its long side.
+set lengths [dict create]
+set routed 0
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$shape cget -layer] getName]
+            dict incr lengths $layer [expr {max([$box getDX], [$box getDY]) - min([$box getDX], [$box getDY])}]
+        }
+    }
+}
+puts "== clock trunk"
+if {$routed == 0} {
+    puts "trunk nets [llength $trunk_nets], none routed yet"
+} else {
+    if {$routed != [llength $trunk_nets]} {
+        utl::error FLW 1127 "stage_report: $routed of [llength $trunk_nets] trunk nets routed"
+    }
+    set total 0
+    set on_trunk 0
+    dict for {layer length} $lengths {
+        incr total $length
+        if {$layer in {M6 M7}} {
+            incr on_trunk $length
+        }
+        puts [format "%-4s %10.1f um" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
+    }
+    puts [format "trunk nets %d, share on M6 and M7 %.1f%%" $routed [expr {100.0 * $on_trunk / max(1, $total)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Shift mode
+# ---------------------------------------------------------------------------
+
+unset_path_exceptions -hold -to $scan_data
+read_sdc $::env(EQ_SHIFT_SDC)
+report_mode shift
