@@ -461,8 +461,20 @@ module eq_interp
   // Checks
   // ===========================================================================
 
+  // The checks start once the reset has been low at two edges in a row,
+  // because gate simulation starts every flop at a random value, and a
+  // random reset stage can look like a one-edge reset of this unit alone.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(tgt_write && step_state != STEP_IDLE));
       assert (!(trd_request && (trd_pending || trd_issued || trd_valid)));
     end

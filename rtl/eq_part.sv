@@ -305,8 +305,20 @@ module eq_part
   // Checks
   // ===========================================================================
 
+  // The checks start once the reset has been low at two edges in a row,
+  // because gate simulation starts every flop at a random value, and a
+  // random reset stage can look like a one-edge reset of this unit alone.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (reset_n) begin
+    reset_held <= !reset_n;
+    if (!reset_n && reset_held)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_n && reset_seen) begin
       assert (!(take && stage_valid[3]));
       assert (!(energy_valid && trd_valid));
       assert (!(local_read && read_pending && !insert_read));

@@ -197,10 +197,22 @@ module eq_update
     end
   end
 
+  // The checks start once the reset has been low at two edges in a row,
+  // because gate simulation starts every flop at a random value, and a
+  // random reset stage can look like a one-edge reset of this unit alone.
+  logic reset_held = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held)
+      reset_seen <= 1'b1;
+  end
+
   // Every return must answer the one read on the chain or bring back a
   // credit that the engine gave away.
   always_ff @(posedge clk) begin
-    if (rst_n && ret_valid) begin
+    if (rst_n && reset_seen && ret_valid) begin
       assert (ret_credit ? !credit[ret_part] : read_out);
     end
   end

@@ -10,7 +10,8 @@ Each run that decided something has a short record in this folder. The table
 below gives the stage each reached and its figures. Timing is setup and hold
 at SS with OCV, the grade derate and the clock uncertainty, from the
 project's own reports (``flow/common/place_report.tcl``) with ideal clocks and
-placement parasitics. Areas are standard cells, taps and macros over the
+placement parasitics, except for routed runs, whose figures are sign-off's
+with extracted parasitics. Areas are standard cells, taps and macros over the
 core. A dash means the stage that gives the figure was not reached.
 
 .. list-table::
@@ -56,6 +57,16 @@ core. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - column 56.7%, strips 4.0% and 3.8%
+   * - r04
+     - eq_part
+     - 6ede880
+     - routed, GDS, whole sign-off
+     - +5.9
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 5,118 um2 cells, 11,511 um2 core
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 420 pixels wide with 32 colours for this folder

@@ -55,6 +55,13 @@ model = ["models/fakeregfile_128x64.v"]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# Structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, so test_mode is read only at the top; the port keeps the partition's pins equal to the top's scan interface"
+
 # Scan
 
 [[inserted]]

@@ -9,15 +9,17 @@ hardened partitions (`eq_part`, 16 channels and 8 SRAM macros each) and a top
 (`slough_eq`) with the APB register file, the depth-zone timing and the
 frame-update engine.
 
-![eq_part after placement](runs/eq_part_place.png)
+![eq_part routed](runs/eq_part_final.png)
 
-*eq_part after detailed placement (run r02): even tap bank on the west edge,
-odd tap bank and energy register file on the east edge, history register
-files at the north edge.*
+*eq_part routed (run r04): even tap bank on the west edge, odd tap bank and
+energy register file on the east edge, history register files at the north
+edge. The placed top is in runs/slough_eq_place.png.*
 
-**Status: not signed off.** Both levels have RTL, a passing testbench and a
-floorplan; the partition is placed with setup met at SS. Clock trees,
-routing, GDS and the whole `signoff run` of either level are still open.
+**Status: not signed off.** The partition is routed to GDS, and its first
+whole `signoff run` passed 24 checks (timing at every corner and mode, DRC,
+LVS, equivalence) and failed four, of which the causes are in run record r04
+and the open items in signoff/pending. The top is placed; its clock tree,
+routing and sign-off are open.
 
 ## Targets and measured results
 
@@ -32,20 +34,22 @@ measurement, with the commit and run that produced it.
 | Bench runs under `signoff` | all pass | 11 of 11 | b4520be, `--only lock,design,bench` | met |
 | Coverage, lines and branches | 90% | passed | b4520be, `--only mutants,coverage` | met |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | b4520be, `--only mutants` | met, 3 survivors listed in tb/README.rst |
-| Core clock at SS, derated, eq_part | 1.0 GHz | WNS +116.9 ps after placement, ideal clocks | b18585a, r02 | open until routed |
-| Core clock at SS, derated, top's own paths | 1.0 GHz | not yet placed | | open |
-| Hold at FF | met | +8.2 ps at placement, ideal clocks, slow derates | b18585a, r02 | open until routed |
+| Core clock at SS, derated, eq_part | 1.0 GHz | setup +5.9 ps routed, sign-off parasitics | 6ede880, r04 | met |
+| Core clock at SS, derated, top's own paths | 1.0 GHz | WNS -11.3 ps after placement, ideal clocks | 8bc7f02, r03 | open |
+| Hold at FF, eq_part | met | +2.7 ps routed, both modes | 6ede880, r04 | met, thin (a block loses 4 to 6 ps inside the top) |
 | Partition cells | planned 25,000, ceiling 50,000 | 35,645 synthesized | b18585a, r02 | within ceiling; plan corrected |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 13,181 in a trial mapping | c25c205 | estimate |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 20,296 synthesized, 22,713 placed | 8bc7f02, r03 | within ceiling |
 | Starting utilization, partition | 54% | 54.0% | b18585a, r02 | met |
-| SLVT share | at most 35% of cells | 21.5% (eq_part placed) | b18585a, r02 | met so far |
-| Setup and hold in every mode and corner, routed | met | not run | | open |
-| Maximum transition 90 ps data, 60 ps clock | met, no waiver | 0 violations at placement (data only) | b18585a, r02 | open until routed |
-| Core skew through the hierarchy | at most 100 ps | not run | | open |
-| Clock trunks on trunk layers | at least 95% | not run | | open |
-| Static IR drop | 1.5% + 1.5% | not run | | open |
-| Channels between partitions | at most 10 um | planned 6 um | | open |
-| DRC and LVS | clean | not run | | open |
+| SLVT share | at most 35% of cells | 19.5% eq_part routed, 17.4% top placed | 6ede880 r04, 8bc7f02 r03 | met so far |
+| Setup and hold in every mode and corner, eq_part routed | met | func and shift at SS, TT, FF met | 6ede880, r04 | met |
+| Maximum transition 90 ps data, 60 ps clock, eq_part | met, no waiver | electrical passed; clock pins 59.6 ps worst at SS | 6ede880, r04 | met |
+| Partition skew and insertion | skew within budget, 200 ps insertion | 34.7 ps skew, 251 ps mean insertion at SS | 6ede880, r04 | insertion over budget |
+| Core skew through the hierarchy | at most 100 ps | not run (top has no tree) | | open |
+| Clock trunks on trunk layers, eq_part | at least 95% | 96.6% on M5 and M6 | 6ede880, r04 | met |
+| Static IR drop, eq_part | 1.5% | 3.12% VDD, 3.21% VSS (macro power counted twice, see r04) | 6ede880, r04 | open |
+| Channels between partitions | at most 10 um | 6.0 um | 8bc7f02, r03 | met |
+| DRC and LVS, eq_part | clean | passed | 6ede880, r04 | met |
+| DRC and LVS, top | clean | not run | | open |
 
 ## Layout of the repository
 
