@@ -98,3 +98,14 @@ Causes of the four failures:
 Open beyond sign-off: the register insertion at SS (251 ps mean, 276 ps
 worst rise) is over the plan's 200 ps budget, and FF hold has 2.7 ps on three
 scan inputs, under the 4 to 6 ps a block loses inside the top.
+
+A second whole run on the same layout, after commit 84ebdbe (the assertion
+guard and the ``[[allow]]`` entry), with ``--record``:
+
+.. code-block:: text
+
+   PASS  gatesim      2 of 2 items passed, 267 s
+   OPEN  ir           0 of 2 items passed, 433 s
+   SIGNOFF OPEN eq_part (not signed off): 26 passed; open: ir
+
+Its figures are in ``runs/signoff.csv``.

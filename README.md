@@ -15,11 +15,12 @@ frame-update engine.
 energy register file on the east edge, history register files at the north
 edge. The placed top is in runs/slough_eq_place.png.*
 
-**Status: not signed off.** The partition is routed to GDS, and its first
-whole `signoff run` passed 24 checks (timing at every corner and mode, DRC,
-LVS, equivalence) and failed four, of which the causes are in run record r04
-and the open items in signoff/pending. The top is placed; its clock tree,
-routing and sign-off are open.
+**Status: not signed off.** The partition is routed to GDS, and its second
+whole `signoff run` (commit 84ebdbe) ends SIGNOFF OPEN: 26 checks pass
+(timing at every corner and mode, clocks, electrical, DRC, LVS, equivalence,
+gate simulation, power) and only the IR drop is open, as listed in
+signoff/pending (run record r04). The top is placed; its clock tree, routing
+and sign-off are open.
 
 ## Targets and measured results
 
