@@ -673,11 +673,14 @@ edge. Each side edge carries 122 chain and scan pins (48 + 66 + 8).
 5.2 Top
 -------
 
-The die is 886.41 x 126.63 um (7:1). The eight partitions stand in one row,
-``u_part0`` at the west, all in R0, at y = 2.16 um from x = 39.6 um with a
-pitch of 106.224 um (6 um channels). The south strip is 2.16 um, the north
-strip 7.29 um, the west column 39.6 um (sized for its synthesized cells and
-scan flops at 54%) and the east margin 3.0 um. A top-level strip along the north
+The die is 899.64 x 128.52 um (7:1). The eight partitions stand in one row,
+``u_part0`` at the west, all in R0, from x = 52.848 um with a pitch of
+106.224 um (6 um channels). The north strip is 9.18 um and the west column
+52.848 um, sized at 54% for its synthesized cells, its scan flops and about
+1,030 um2 of hold delay cells: the 300 ps hold uncertainty of clk_apb takes
+about eleven delay cells on every clk_apb register input. The first
+placement (run r03) used a 39.6 um column and a die of 886.41 x 126.63 um,
+whose column overflowed in global routing once the hold cells were in. A top-level strip along the north
 edge holds the input registers, the tag fan-out and the clock trunk, a strip
 along the south edge holds the output registers, and a column at the west
 holds the APB register file, the configuration crossing, the depth-zone timing

@@ -67,6 +67,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - 5,118 um2 cells, 11,511 um2 core
+   * - r05
+     - slough_eq
+     - 0b8fe07
+     - clock tree, global route unfinished
+     - -6.3
+     - -12.6
+     - -40.1
+     - 0 (first route)
+     - -
+     - die 899.64 x 128.52 um
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 420 pixels wide with 32 colours for this folder

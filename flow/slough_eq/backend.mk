@@ -63,7 +63,8 @@ export EQ_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t
 # Routing
 # ---------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(EQ_COMMON_DIR)/clock_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_before.tcl
+export EQ_GRT_ADJUSTMENT    = 0.10
 
 # Routed data nets read slower than their global-route estimate, and no
 # repair follows the detailed router.

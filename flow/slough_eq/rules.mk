@@ -180,7 +180,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 # Global routing stops here, so that overflow and timing can be judged
 # before the detailed router starts.
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/cts.hash flow/slough_eq/grt_before.tcl flow/common/clock_routing.tcl,)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	$(call top_backend) clean_route

@@ -85,18 +85,23 @@ report_mode func
 
 # The partition's own insertion is the mean of the clock tree paths in its
 # view. A partition register then sees the pin arrival plus that figure.
+# A view of the placed partition has an ideal clock and no such paths, so
+# only the pin arrivals are given.
 set handle [open $view_file]
 set liberty [read $handle]
 close $handle
 set tree_paths {}
 foreach side {min max} {
     set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}]
-    if {![regexp $pattern $liberty -> value]} {
-        utl::error FLW 1124 "stage_report: $view_file has no $side clock tree path"
+    if {[regexp $pattern $liberty -> value]} {
+        lappend tree_paths $value
     }
-    lappend tree_paths $value
 }
-set inside [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
+switch -- [llength $tree_paths] {
+    0       { set inside {} }
+    2       { set inside [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}] }
+    default { utl::error FLW 1124 "stage_report: $view_file has one clock tree path of two" }
+}
 
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 if {![dict exists $latencies clk_core]} {
@@ -112,7 +117,11 @@ set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
 puts "== clock skew clk_core"
 puts [format "top registers %d, arrival min %.1f mean %.1f max %.1f ps" [llength $top_times] \
     [tcl::mathfunc::min {*}$top_times] $top_mean [tcl::mathfunc::max {*}$top_times]]
-puts [format "partition insertion from view %.1f ps (tree paths %.1f to %.1f)" $inside {*}$tree_paths]
+if {$inside eq ""} {
+    puts "partition insertion unknown, the view has an ideal clock"
+} else {
+    puts [format "partition insertion from view %.1f ps (tree paths %.1f to %.1f)" $inside {*}$tree_paths]
+}
 
 set worst_offset 0.0
 foreach inst [lsort [get_cells -filter "ref_name == eq_part"]] {
@@ -123,6 +132,10 @@ foreach inst [lsort [get_cells -filter "ref_name == eq_part"]] {
         utl::error FLW 1126 "stage_report: no clock at $name/clk_core"
     }
     set pin_time [expr {[lindex [dict values [dict get $pin_times clk_core]] 0] * 1e12}]
+    if {$inside eq ""} {
+        puts [format "%-8s pin %6.1f ps" $name $pin_time]
+        continue
+    }
     set offset [expr {$pin_time + $inside - $top_mean}]
     if {abs($offset) > abs($worst_offset)} {
         set worst_offset $offset
@@ -130,7 +143,9 @@ foreach inst [lsort [get_cells -filter "ref_name == eq_part"]] {
     puts [format "%-8s pin %6.1f ps, registers %6.1f ps, against top mean %+6.1f ps" \
         $name $pin_time [expr {$pin_time + $inside}] $offset]
 }
-puts [format "worst partition offset %+.1f ps" $worst_offset]
+if {$inside ne ""} {
+    puts [format "worst partition offset %+.1f ps" $worst_offset]
+}
 
 # ---------------------------------------------------------------------------
 # Clock pin slew
