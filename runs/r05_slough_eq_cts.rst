@@ -68,5 +68,6 @@ Global routing of tree 3:
 
 Open: a hand-built trunk along the north strip (the builder's tree misses
 the skew target), the shift bound on the reset ports, the scan-input hold
-checks (ASAP7's scan flop checks SI hold with no condition on SE in some
-arcs), and routing to GDS.
+checks (OpenSTA checked SI hold with ``scan_en`` held at 0, although the
+Liberty arcs carry a condition on SE; the flow drops them in its own
+functional SDC and repairs them in shift), and routing to GDS.
