@@ -17,7 +17,7 @@ if {[info exists ::env(EQ_SCAN_EXCLUDE)]} {
 }
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 
 # Flops in rows of the given height, each row walked in the other direction

@@ -19,8 +19,8 @@ edge. The placed top is in runs/slough_eq_place.png.*
 whole `signoff run` (commit 84ebdbe) ends SIGNOFF OPEN: 26 checks pass
 (timing at every corner and mode, clocks, electrical, DRC, LVS, equivalence,
 gate simulation, power) and only the IR drop is open, as listed in
-signoff/pending (run record r04). The top is placed; its clock tree, routing
-and sign-off are open.
+signoff/pending (run record r04). The top is placed (r03) and has a clock
+tree (r05); its routing, GDS and sign-off are open.
 
 ## Targets and measured results
 
@@ -45,10 +45,11 @@ measurement, with the commit and run that produced it.
 | Setup and hold in every mode and corner, eq_part routed | met | func and shift at SS, TT, FF met | 6ede880, r04 | met |
 | Maximum transition 90 ps data, 60 ps clock, eq_part | met, no waiver | electrical passed; clock pins 59.6 ps worst at SS | 6ede880, r04 | met |
 | Partition skew and insertion | skew within budget, 200 ps insertion | 34.7 ps skew, 251 ps mean insertion at SS | 6ede880, r04 | insertion over budget |
-| Core skew through the hierarchy | at most 100 ps | not run (top has no tree) | | open |
+| Core skew through the hierarchy | at most 100 ps | about 129 ps worst pair at SS after the top's tree, placement parasitics | 0b8fe07, r05 | open |
 | Clock trunks on trunk layers, eq_part | at least 95% | 96.6% on M5 and M6 | 6ede880, r04 | met |
 | Static IR drop, eq_part | 1.5% | 3.12% VDD, 3.21% VSS (macro power counted twice, see r04) | 6ede880, r04 | open |
-| Channels between partitions | at most 10 um | 6.0 um | 8bc7f02, r03 | met |
+| Channels between partitions | at most 10 um | 6.0 um | 8bc7f02 r03, 0b8fe07 r05 | met |
+| Top die | 7:1 | 899.64 x 128.52 um | 0b8fe07, r05 | met |
 | DRC and LVS, eq_part | clean | passed | 6ede880, r04 | met |
 | DRC and LVS, top | clean | not run | | open |
 
