@@ -53,6 +53,9 @@ measurement, with the commit and run that produced it.
 | DRC and LVS, eq_part | clean | passed | 6ede880, r04 | met |
 | DRC and LVS, top | clean | not run | | open |
 
+Timing, power and IR figures that involve the SRAM macros rest on their
+typical-only views (derated by 10% at every corner) and are estimates.
+
 ## Layout of the repository
 
 | Folder | Contents |
