@@ -32,9 +32,9 @@ output registers of lane 3, about 750 um away, through the reset tree and
 eight repeaters along the south strip. Before the flow's own setup repair,
 the engine's centroid stage (acos table, interpolation, 33 levels) read
 -124 ps; repair took it to -0.7 ps. The hold misses are the scan inputs of
-the 922 clk_apb flops: the flow's SDC leaves ``scan_en`` free, so those
-checks carry the 300 ps hold uncertainty of clk_apb. In sign-off's func mode
-``scan_en`` is held at 0, which removes them.
+the 922 clk_apb flops, which carry the 300 ps hold uncertainty of clk_apb.
+OpenSTA checks them even with ``scan_en`` held at 0 (seen later on the
+routed eq_part), so sign-off's func mode will check them too.
 
 The table below gives the placed top by floorplan area.
 

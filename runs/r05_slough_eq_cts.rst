@@ -43,7 +43,7 @@ The table below gives the three trees.
      - 3, worst 65.5 ps
 
 With tree 3, functional hold at SS read -40.1 ps (2 endpoints) and at FF
--27.4 ps (3 endpoints). Shift-mode setup at SS missed by 1004.6 ps on 906
+-27.4 ps (3 endpoints), without the scan inputs (see below). Shift-mode setup at SS missed by 1004.6 ps on 906
 endpoints: in shift ``test_mode`` bypasses the reset synchronizers, so the
 reset ports drive the registers' synchronous reset through the clk_apb hold
 chains, and the shift SDC bounds that path to the functional 1.0 ns. The
@@ -68,6 +68,9 @@ Global routing of tree 3:
 
 Open: a hand-built trunk along the north strip (the builder's tree misses
 the skew target), the shift bound on the reset ports, the scan-input hold
-checks (OpenSTA checked SI hold with ``scan_en`` held at 0, although the
-Liberty arcs carry a condition on SE; the flow drops them in its own
-functional SDC and repairs them in shift), and routing to GDS.
+checks, and routing to GDS. OpenSTA checks SI hold with ``scan_en`` held
+at 0, although the Liberty arcs carry a condition on SE (seen on the routed
+eq_part: the same slack with ``scan_en`` at 0 and at 1). The flow drops these
+checks in func and repairs them at the shift uncertainty only, so the func
+hold figures above leave out the 922 clk_apb chain links, which sign-off will
+time at 300 ps. The project's stage report now includes them.

@@ -11,11 +11,12 @@
 set ::clock_tree_built 1
 source $::env(EQ_FUNC_SDC)
 
-# The scan inputs keep an unconditional hold arc in the kit's Liberty,
-# which OpenSTA checks even with scan_en held at 0, and clk_apb would then
-# take 300 ps of hold buffers on every chain link. Sign-off drops these
-# checks in func, so the flow drops them here and repairs them against the
-# shift constraints instead.
+# OpenSTA checks the scan inputs' hold even with scan_en held at 0 (seen on
+# the routed eq_part), so sign-off times them in func at the 300 ps hold
+# uncertainty of clk_apb. The flow drops them here and repairs them at the
+# shift uncertainty only, to keep about 10,000 more delay cells out of the
+# west column. Func hold on the clk_apb chain links is therefore left open
+# for sign-off to report.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set scan_data  [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
 if {[llength $scan_data] == 0} {

@@ -45,9 +45,6 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(EQ_FUNC_SDC)
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set scan_data  [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
-set_false_path -hold -to $scan_data
 
 set spef_file [file rootname $db_file].spef
 if {[file exists $spef_file]} {
@@ -263,6 +260,5 @@ if {$routed == 0} {
 # Shift mode
 # ---------------------------------------------------------------------------
 
-unset_path_exceptions -hold -to $scan_data
 read_sdc $::env(EQ_SHIFT_SDC)
 report_mode shift
