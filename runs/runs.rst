@@ -73,7 +73,7 @@ core. A dash means the stage that gives the figure was not reached.
      - clock tree, global route unfinished
      - -6.3
      - -12.6
-     - -40.1
+     - -40.1 (scan inputs left out)
      - 0 (first route)
      - -
      - die 899.64 x 128.52 um

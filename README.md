@@ -38,6 +38,7 @@ measurement, with the commit and run that produced it.
 | Core clock at SS, derated, eq_part | 1.0 GHz | setup +5.9 ps routed, sign-off parasitics | 6ede880, r04 | met |
 | Core clock at SS, derated, top's own paths | 1.0 GHz | WNS -11.3 ps after placement, ideal clocks | 8bc7f02, r03 | open |
 | Hold at FF, eq_part | met | +2.7 ps routed, both modes | 6ede880, r04 | met, thin (a block loses 4 to 6 ps inside the top) |
+| Hold, top | met at FF | -272.8 ps on 1,876 clk_apb scan inputs after placement; their func repair is still open | 8bc7f02 r03, 0b8fe07 r05 | open |
 | Partition cells | planned 25,000, ceiling 50,000 | 35,645 synthesized | b18585a, r02 | within ceiling; plan corrected |
 | Top cells of its own | planned 12,000, ceiling 24,000 | 20,296 synthesized, 22,713 placed | 8bc7f02, r03 | within ceiling |
 | Starting utilization, partition | 54% | 54.0% | b18585a, r02 | met |
