@@ -14,6 +14,7 @@
     "rtl/eq_energy.sv",
     "rtl/eq_part.sv",
     "rtl/eq_acos_rom.sv",
+    "rtl/eq_reg_field.sv",
     "rtl/eq_regs.sv",
     "rtl/eq_cfg_sync.sv",
     "rtl/eq_depth.sv",

@@ -25,6 +25,21 @@ source constraints/common/grade.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# With scan_en low every scan flop takes D, so the scan input (SI) of a
+# clk_apb flop is never sampled in this mode. OpenSTA still times the SI hold
+# checks here, whose Liberty condition on SE it does not apply, and would
+# hold each chain link to the 300 ps hold uncertainty of clk_apb. The shift
+# mode times the same links with the scan clock's uncertainty.
+# scripts/check_scan_enable.py proves on each routed database that every
+# scan flop's SE pin is driven from the scan_en port through buffers alone.
+# Before the scan flops are swapped in there are no SI pins to name.
+set apb_scan_inputs [get_pins -of_objects [all_registers -clock clk_apb -edge_triggered] \
+                         -filter "lib_pin_name == SI"]
+if {[llength $apb_scan_inputs] > 0} {
+    # Hold of the clk_apb chain links: SI is unused while scan_en is low.
+    set_false_path -hold -to $apb_scan_inputs
+}
+
 # ---------------------------------------------------------------------------
 # Drivers and loads
 # ---------------------------------------------------------------------------

@@ -75,7 +75,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_apb]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
-# With the synchronizers bypassed the reset ports reach the flops directly.
-# They carry no clock, so they are bounded without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
+# The tester holds both resets inactive while it shifts, as the interface
+# specification's scan section requires, so no reset path switches in this
+# mode. The functional mode bounds the reset paths.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_apb_n]

@@ -511,6 +511,15 @@ configuration, and the stream and any pass go on.
 
 The minimum low time of ``rst_apb_n`` is 4 cycles of clk_apb.
 
+4.3 Resets in test mode
+-----------------------
+
+With ``test_mode`` high the reset synchronizers are bypassed, and
+``rst_core_n`` and ``rst_apb_n`` reach the flops of their domains directly.
+While ``scan_en`` is high (scan shift) both resets must be held high. The
+shift-mode constraints time the chains with both resets at 1, and no reset
+path is timed in that mode.
+
 5. Partition ports
 ==================
 

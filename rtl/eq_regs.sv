@@ -123,7 +123,6 @@ module eq_regs (
   logic        write_error;
   logic        access_error;
   logic        write_ok;
-  logic [31:0] byte_mask;
   logic        ind_wait;
 
   assign word        = apb_addr[11:2];
@@ -168,19 +167,12 @@ module eq_regs (
   assign access_error = apb_write ? write_error : !mapped;
   assign write_ok     = setup && apb_write && !write_error;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      byte_mask[8*b +: 8] = {8{apb_strb[b]}};
-    end
-  end
-
   // =========================================================================
   // Stored values
   // =========================================================================
 
   logic [31:0] stored_value;
   logic [31:0] read_value;
-  logic [31:0] write_value;
   logic        done_flag;
   logic        overrun_flag;
   logic [1:0]  irq_enable;
@@ -228,70 +220,113 @@ module eq_regs (
 
   // IND_CMD keeps its bytes for partial writes but reads as zero
   assign read_value  = (word == WORD_IND_CMD) ? 32'd0 : stored_value;
-  assign write_value = (stored_value & ~byte_mask) | (apb_wdata & byte_mask);
 
   // =========================================================================
-  // Configuration bank (gated clock)
+  // Configuration fields (a clock gate for each byte lane)
   // =========================================================================
 
-  logic bank_write;
-  logic bank_clk;
+  // A field loads the APB write data through its own gates, so that no
+  // configuration flop feeds back to its own input. With one gate for the
+  // whole bank, each flop held its value through a select from its own
+  // output, and each of those paths needed its own hold delay against the
+  // 300 ps hold uncertainty of clk_apb (about 10,000 delay cells in the
+  // top's first clock tree run).
+  logic [1:0] ctrl_value;
 
-  assign bank_write = write_ok && (shadowed || word == WORD_IND_CMD || word == WORD_IND_WDATA);
+  assign {load_pass, update_en} = ctrl_value;
 
-  eq_clkgate u_bank_gate (
-    .clk       (clk),
-    .enable    (bank_write || !data_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (bank_clk)
+  eq_reg_field #(.WIDTH(2)) u_ctrl (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_CTRL), .strb (apb_strb), .wdata (apb_wdata),
+    .value (ctrl_value)
   );
 
-  always_ff @(posedge bank_clk) begin
-    if (!data_rst_n) begin
-      {load_pass, update_en} <= '0;
-      eshift                 <= '0;
-      kt                     <= '0;
-      ks                     <= '0;
-      emin                   <= '0;
-      woffset                <= '0;
-      wslope                 <= '0;
-      wload                  <= '0;
-      sstart                 <= '0;
-      zone_start             <= '0;
-      frac_step              <= '0;
-      proto0                 <= '0;
-      proto1                 <= '0;
-      ind_cmd                <= '0;
-      ind_wdata              <= '0;
-    end else begin
-      case (word)
-        WORD_CTRL:      {load_pass, update_en} <= write_value[1:0];
-        WORD_ESHIFT:    eshift                 <= write_value[3:0];
-        WORD_KT:        kt                     <= write_value[3:0];
-        WORD_KS:        ks                     <= write_value[3:0];
-        WORD_EMIN:      emin                   <= write_value[23:0];
-        WORD_WOFFSET:   woffset                <= write_value[15:0];
-        WORD_WSLOPE:    wslope                 <= write_value[15:0];
-        WORD_WLOAD:     wload                  <= write_value[10:0];
-        WORD_SSTART:    sstart                 <= write_value[13:0];
-        WORD_IND_CMD:   ind_cmd                <= write_value[19:0] & IND_CMD_FIELDS;
-        WORD_IND_WDATA: ind_wdata              <= write_value[13:0];
-        default: begin
-          if (hit_zone_start) begin
-            zone_start[entry] <= write_value[15:0];
-          end
-          if (hit_frac_step) begin
-            frac_step[entry] <= write_value[11:0];
-          end
-          if (hit_proto0) begin
-            proto0[proto_index] <= write_value[13:0];
-          end
-          if (hit_proto1) begin
-            proto1[proto_index] <= write_value[13:0];
-          end
-        end
-      endcase
-    end
+  eq_reg_field #(.WIDTH(4)) u_eshift (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_ESHIFT), .strb (apb_strb), .wdata (apb_wdata),
+    .value (eshift)
+  );
+
+  eq_reg_field #(.WIDTH(4)) u_kt (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_KT), .strb (apb_strb), .wdata (apb_wdata),
+    .value (kt)
+  );
+
+  eq_reg_field #(.WIDTH(4)) u_ks (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_KS), .strb (apb_strb), .wdata (apb_wdata),
+    .value (ks)
+  );
+
+  eq_reg_field #(.WIDTH(24)) u_emin (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_EMIN), .strb (apb_strb), .wdata (apb_wdata),
+    .value (emin)
+  );
+
+  eq_reg_field #(.WIDTH(16)) u_woffset (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_WOFFSET), .strb (apb_strb), .wdata (apb_wdata),
+    .value (woffset)
+  );
+
+  eq_reg_field #(.WIDTH(16)) u_wslope (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_WSLOPE), .strb (apb_strb), .wdata (apb_wdata),
+    .value (wslope)
+  );
+
+  eq_reg_field #(.WIDTH(11)) u_wload (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_WLOAD), .strb (apb_strb), .wdata (apb_wdata),
+    .value (wload)
+  );
+
+  eq_reg_field #(.WIDTH(14)) u_sstart (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_SSTART), .strb (apb_strb), .wdata (apb_wdata),
+    .value (sstart)
+  );
+
+  eq_reg_field #(.WIDTH(20), .MASK(IND_CMD_FIELDS)) u_ind_cmd (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_IND_CMD), .strb (apb_strb), .wdata (apb_wdata),
+    .value (ind_cmd)
+  );
+
+  eq_reg_field #(.WIDTH(14)) u_ind_wdata (
+    .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+    .write (write_ok && word == WORD_IND_WDATA), .strb (apb_strb), .wdata (apb_wdata),
+    .value (ind_wdata)
+  );
+
+  for (genvar i = 0; i < 7; i++) begin : gen_zone
+    eq_reg_field #(.WIDTH(16)) u_zone_start (
+      .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+      .write (write_ok && hit_zone_start && entry == 3'(i)), .strb (apb_strb), .wdata (apb_wdata),
+      .value (zone_start[i])
+    );
+
+    eq_reg_field #(.WIDTH(12)) u_frac_step (
+      .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+      .write (write_ok && hit_frac_step && entry == 3'(i)), .strb (apb_strb), .wdata (apb_wdata),
+      .value (frac_step[i])
+    );
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : gen_proto
+    eq_reg_field #(.WIDTH(14)) u_proto0 (
+      .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+      .write (write_ok && hit_proto0 && proto_index == 4'(i)), .strb (apb_strb), .wdata (apb_wdata),
+      .value (proto0[i])
+    );
+
+    eq_reg_field #(.WIDTH(14)) u_proto1 (
+      .clk (clk), .rst_n (data_rst_n), .scan_en (scan_en),
+      .write (write_ok && hit_proto1 && proto_index == 4'(i)), .strb (apb_strb), .wdata (apb_wdata),
+      .value (proto1[i])
+    );
   end
 
   // =========================================================================
@@ -310,8 +345,8 @@ module eq_regs (
   assign done_next    = pass_done || (done_flag && !(status_write && apb_wdata[2]));
   assign overrun_next = overrun   || (overrun_flag && !(status_write && apb_wdata[3]));
 
-  assign irq_enable_next = (write_ok && word == WORD_IRQ_ENABLE) ? write_value[3:2]
-                                                                 : irq_enable;
+  assign irq_enable_next = (write_ok && word == WORD_IRQ_ENABLE && apb_strb[0])
+                         ? apb_wdata[3:2] : irq_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,25 +354,52 @@ module eq_regs (
       overrun_flag <= 1'b0;
       irq_enable   <= '0;
       apb_irq      <= 1'b0;
-      pass_cycles  <= '0;
-      skip_count   <= '0;
-      ind_rdata    <= '0;
       ind_op       <= '0;
     end else begin
       done_flag    <= done_next;
       overrun_flag <= overrun_next;
       irq_enable   <= irq_enable_next;
       apb_irq      <= |({overrun_next, done_next} & irq_enable_next);
-      if (pass_done) begin
-        pass_cycles <= pass_cycles_in;
-        skip_count  <= skip_count_in;
-      end
       if (ind_start) begin
         ind_op <= apb_wdata[1:0];
       end
-      if (ind_done && ind_op != OP_TAP_WR) begin
-        ind_rdata <= ind_result;
-      end
+    end
+  end
+
+  // The pass figures and the indirect results load through clock gates, for
+  // the same reason as the configuration fields.
+  logic pass_clk;
+  logic result_clk;
+
+  eq_clkgate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_done || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n) begin
+      pass_cycles <= '0;
+      skip_count  <= '0;
+    end else begin
+      pass_cycles <= pass_cycles_in;
+      skip_count  <= skip_count_in;
+    end
+  end
+
+  eq_clkgate u_result_gate (
+    .clk       (clk),
+    .enable    ((ind_done && ind_op != OP_TAP_WR) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      ind_rdata <= '0;
+    end else begin
+      ind_rdata <= ind_result;
     end
   end
 

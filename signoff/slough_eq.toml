@@ -8,7 +8,7 @@ patience = 4
 
 [vars]
 run  = "build/flow/slough_eq/results/asap7/slough_eq/base"
-part = "build/flow/slough_eq/abstract"
+part = "build/flow/eq_part/views"
 
 [files]
 synth = "$run/1_2_yosys.v"
@@ -80,9 +80,3 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_apb_n"]
 modes  = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through each domain's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_apb_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during scan shift"
