@@ -47,8 +47,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair margins (ps)
 # ---------------------------------------------------------------------------
 
-# Hold inside the top reads 4 to 6 ps worse than in the partition alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the top reads 4 to 6 ps worse than in the partition alone,
+# and routing took 7.3 ps of the 10 ps margin in run r04 (+2.7 ps at FF
+# in sign-off).
+export HOLD_SLACK_MARGIN = 20
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -115,9 +115,10 @@ export PLACE_DENSITY = 0.60
 # u_part0 with no row in reach. The resizer buffers after placement instead.
 export GPL_KEEP_OVERFLOW = 0
 
-# The slew limit is 90 ps everywhere. The margin keeps nets that the final
-# legalization stretches under it.
-export SLEW_MARGIN = 10
+# The slew limit is 90 ps everywhere. With a margin of 10 here, global
+# routing of run r05 found 1,422 nets over the backend's margin of 20, and
+# their repair took 1,237 buffers, so placement repairs to the same margin.
+export SLEW_MARGIN = 20
 
 export EQ_SCAN_CHAINS        = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl

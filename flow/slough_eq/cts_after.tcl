@@ -11,18 +11,11 @@
 set ::clock_tree_built 1
 source $::env(EQ_FUNC_SDC)
 
-# OpenSTA checks the scan inputs' hold even with scan_en held at 0 (seen on
-# the routed eq_part), so sign-off times them in func at the 300 ps hold
-# uncertainty of clk_apb. The flow drops them here and repairs them at the
-# shift uncertainty only, to keep about 10,000 more delay cells out of the
-# west column. Func hold on the clk_apb chain links is therefore left open
-# for sign-off to report.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set scan_data  [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
-if {[llength $scan_data] == 0} {
-    utl::error FLW 1110 "cts_after: no scan flop SI pins found"
+# The functional SDC leaves out the SI hold of the clk_apb flops
+# (apb_scan_inputs), which the shift pass below repairs.
+if {![info exists apb_scan_inputs] || [llength $apb_scan_inputs] == 0} {
+    utl::error FLW 1110 "cts_after: the functional SDC named no clk_apb scan inputs"
 }
-set_false_path -hold -to $scan_data
 
 set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
 estimate_parasitics -placement
@@ -53,8 +46,10 @@ report_stage "func after repair"
 # ---------------------------------------------------------------------------
 
 # Chain links get their hold repair here, at the shift uncertainty of
-# 10 ps on both clocks.
-unset_path_exceptions -hold -to $scan_data
+# 10 ps on both clocks. The two SDCs are read into one session, so the
+# functional exception and the shift mode's constant resets are taken
+# off by hand at each change.
+unset_path_exceptions -hold -to $apb_scan_inputs
 source $::env(EQ_SHIFT_SDC)
 estimate_parasitics -placement
 report_stage "shift before repair"
@@ -65,13 +60,12 @@ report_stage "shift after repair"
 # Back to func for the later stages
 # ---------------------------------------------------------------------------
 
+unset_case_analysis [get_ports {rst_core_n rst_apb_n}]
 source $::env(EQ_FUNC_SDC)
-set_false_path -hold -to $scan_data
 
-# About 10,000 delay cells crowd the west column, and their legalization
-# moves core-domain cells far enough to lose up to 240 ps of setup and
-# 90 ps of hold. A second pass of both repairs that on the legal
-# placement.
+# Legalizing the delay cells moves core-domain cells, which lost up to
+# 240 ps of setup and 90 ps of hold in run r05. A second pass of both
+# repairs that on the legal placement.
 detailed_placement
 estimate_parasitics -placement
 report_stage "func after the first legalization"

@@ -34,10 +34,14 @@ COLUMN_MODULES = ["u_regs", "u_cfg_sync", "u_depth", "u_update",
 SCAN_GROWTH_UM2 = 1.35 * ROW - 1.08 * ROW
 
 # The 300 ps hold uncertainty of clk_apb takes about eleven HB4xp67 on
-# every clk_apb register input after the tree. The first tree of the top
-# added 10,083 of them, 1,029 um2, all in the column, where global routing
-# then overflowed.
-APB_HOLD_UM2 = 1030.0
+# every short clk_apb path after the tree. The first tree of the top added
+# 10,083 of them, 1,029 um2, all in the column, where global routing then
+# overflowed; most were on the configuration flops' own feedback paths. The
+# register file now loads its fields through clock gates, so the short paths
+# start at about 50 APB ports and a few control flops that the fields share,
+# and at the 32 read-data paths. The figure below budgets those with room
+# (an estimate, not yet measured).
+APB_HOLD_UM2 = 250.0
 
 
 def fail(message):
