@@ -20,7 +20,9 @@ switch -- $corner {
     FF      { set ::env(SIGNOFF_ROLE) fast }
     default { utl::error FLW 1000 "clock_check: unknown corner '$corner'" }
 }
-foreach path [list $odb_file $def_file $spef_file constraints/eq_part.$mode.sdc] {
+set sdc_file  [expr {[info exists ::env(EQ_CHECK_SDC)] ? $::env(EQ_CHECK_SDC) : "constraints/eq_part.$mode.sdc"}]
+
+foreach path [list $odb_file $def_file $spef_file $sdc_file] {
     if {![file exists $path]} {
         utl::error FLW 1001 "clock_check: no $path"
     }
@@ -43,6 +45,9 @@ foreach vt {LVT SLVT} {
 foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46} {
     read_liberty $lib_dir/$macro.lib
 }
+if {[info exists ::env(EQ_CHECK_VIEWS)]} {
+    read_liberty $::env(EQ_CHECK_VIEWS)/eq_part_$corner.lib
+}
 
 read_db $odb_file
 set block [ord::get_db_block]
@@ -50,7 +55,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
-read_sdc constraints/eq_part.$mode.sdc
+read_sdc $sdc_file
 read_spef $spef_file
 
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
