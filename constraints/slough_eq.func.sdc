@@ -30,14 +30,16 @@ set_case_analysis 0 [get_ports scan_en]
 # checks here, whose Liberty condition on SE it does not apply, and would
 # hold each chain link to the 300 ps hold uncertainty of clk_apb. The shift
 # mode times the same links with the scan clock's uncertainty.
-# scripts/check_scan_enable.py proves on each routed database that every
+# scripts/check_scan_enable.tcl proves on each routed database that every
 # scan flop's SE pin is driven from the scan_en port through buffers alone.
 # Before the scan flops are swapped in there are no SI pins to name.
 set apb_scan_inputs [get_pins -of_objects [all_registers -clock clk_apb -edge_triggered] \
                          -filter "lib_pin_name == SI"]
 if {[llength $apb_scan_inputs] > 0} {
     # Hold of the clk_apb chain links: SI is unused while scan_en is low.
-    set_false_path -hold -to $apb_scan_inputs
+    # The link from scan_apb_in keeps its check, as every port does.
+    set_false_path -hold -from [all_registers -clock clk_apb -edge_triggered] \
+                         -to $apb_scan_inputs
 }
 
 # ---------------------------------------------------------------------------

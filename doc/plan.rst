@@ -499,6 +499,15 @@ The top's own units are listed below.
      - clk_core
      - port registers, lane fan-out, output lane merge
 
+Every configuration field of the APB register file loads through a clock
+gate of its own for each byte lane (eq_reg_field), and so do the pass figures
+and the indirect results. A field therefore takes ``apb_wdata`` directly and
+keeps its value by not being clocked. With one gate for the whole bank, each
+flop held its value through a select from its own output, and each of those
+paths needed its own hold delay against the 300 ps hold uncertainty of
+clk_apb: 10,083 delay cells in run r05, against 2,345 hold buffers in all in
+the routed top of run r06.
+
 2.9 Engine throughput
 ---------------------
 
@@ -563,8 +572,8 @@ the clk_core synchronizer that cancels a pending APPLY.
 ---------
 
 There are two modes. In func, ``test_mode`` and ``scan_en`` are 0. In shift,
-both are 1, both clocks run at 200 MHz, and each chain holds flops of one
-clock only. In ``test_mode`` the reset synchronizers are bypassed, so the
+both are 1, both clocks run at 200 MHz with any phase relation, and each
+chain holds flops of one clock only. In ``test_mode`` the reset synchronizers are bypassed, so the
 reset ports drive the reset directly.
 
 3.4 Scan
@@ -637,8 +646,13 @@ output delay (40% of the 5 ns period on each side).
 -------------------
 
 The insertion budgets at SS are 350 ps from ``clk_core`` to a partition's
-clock pin and 200 ps from that pin to the partition's registers. The skew
-through the hierarchy must be at most 100 ps.
+clock pin and 200 ps from that pin to every register of the partition (flops
+and SRAM clock pins). The skew through the hierarchy is the largest
+difference in clk_core arrival at SS between the launch and capture
+registers of any path through a partition port, each arrival taken midway
+between its early and late derated value, and it must be at most 100 ps.
+SLVT cells are at most 35% of the standard cells of each level, not
+counting fill, decap and tap cells.
 
 5. Floorplan
 ============
@@ -673,14 +687,13 @@ edge. Each side edge carries 122 chain and scan pins (48 + 66 + 8).
 5.2 Top
 -------
 
-The die is 899.64 x 128.52 um (7:1). The eight partitions stand in one row,
-``u_part0`` at the west, all in R0, from x = 52.848 um with a pitch of
-106.224 um (6 um channels). The north strip is 9.18 um and the west column
-52.848 um, sized at 54% for its synthesized cells, its scan flops and about
-1,030 um2 of hold delay cells: the 300 ps hold uncertainty of clk_apb takes
-about eleven delay cells on every clk_apb register input. The first
-placement (run r03) used a 39.6 um column and a die of 886.41 x 126.63 um,
-whose column overflowed in global routing once the hold cells were in. A top-level strip along the north
+The die is 888.30 x 126.90 um (7:1). The eight partitions stand in one row,
+``u_part0`` at the west, all in R0, from x = 41.472 um with a pitch of
+106.224 um (6 um channels). The west column is 41.472 um wide, sized at 54%
+for its synthesized cells, its scan flops and an allowance of 250 um2 for
+hold delay cells. The column of run r05 was 52.848 um wide, because it held
+about 1,030 um2 of hold delay cells before the register file's fields were
+gated (section 2.8). A top-level strip along the north
 edge holds the input registers, the tag fan-out and the clock trunk, a strip
 along the south edge holds the output registers, and a column at the west
 holds the APB register file, the configuration crossing, the depth-zone timing
@@ -697,20 +710,31 @@ every north-south one in the channels.
 
 M8 and M9 carry the top's power straps over the whole die, and M7 straps join
 them to the partitions' M6 straps. A partition has M1 and M2 rails and M5 and
-M6 straps, and its supply pins are its M6 straps. The static drop limit of 3%
+M6 straps, and its supply pins are its M6 straps. The register files are only
+6.08 um wide, so they get M5 straps of their own at a 1.08 um pitch, which
+took the partition's static drop from 3.21% to 0.64% (runs r04 and r06). The static drop limit of 3%
 is shared as 1.5% inside a partition and 1.5% at the top. Macro power is
 counted at 2.0 mW for each fakeram7_128x64, 2.5 mW for each fakeregfile_128x64
 and 1.2 mW for each fakeregfile_32x46, which is 14.1 mW a partition.
 
-The clock enters at the west edge. The top's trunk is a balanced binary tree
-along the north strip on M6, with M7 drops to each partition's clock pin, so
-that every partition sees the same trunk delay. Inside a partition the trunk is
-on M5 and M6 and the leaves are built by CTS. The top's own registers get leaf
-delay that matches the partition's insertion delay. The west column hangs from
-the trunk node nearest ``u_part0``. The SRAM clock pins hang on the register
+The clock enters at the west edge. Inside a partition the trunk is on M5 and
+M6 and the leaves are built by CTS. The SRAM clock pins hang on the register
 tree. ``clk_apb`` has a small tree in the west column. At least 95% of the
 non-leaf clock wire lies on the trunk layers (M5 and M6 in a partition, M6 and
 M7 at the top), and every clock pin sees at most 60 ps of slew.
+
+At the top, the tree builder takes the partitions' clock pins as sinks and
+starts them earlier by the insertion that the partition view gives. Its tree
+left the top's own registers between 800 and 985 ps at SS, the latest at the
+far ends of the strips, where branches run as long repeated wires. A chain
+of clock buffers ahead of every sink net then delays each one to the latest,
+with a partition's pin counted at its insertion, so that the top's registers
+lie within 26 ps of each other and the partitions' registers within 10 ps of
+the top's mean (run r06, placement parasitics). This costs about 1,000
+buffers and raises the insertion to about 960 ps at SS, against the 550 ps
+(350 ps to the pin, 200 ps inside) of the plan. The balanced binary trunk
+along the north strip that the plan gives, with M7 drops to each partition's
+clock pin, is not built.
 
 7. Sizes as built
 =================
@@ -730,5 +754,14 @@ The first synthesis of each level is recorded here and in ``runs/``.
      - r01, r02
    * - slough_eq (own)
      - 12,000
-     - 20,296
-     - r03
+     - 20,296 first, 19,305 with gated fields
+     - r03, r06
+
+8. RTL freeze
+=============
+
+The RTL of both levels is frozen at commit d399405. The last change before
+the freeze gave each APB register field a clock gate for each byte lane
+(section 2.8), which run r05's 10,083 clk_apb hold delay cells called for.
+Any later RTL change needs a reason from a report, a review or a failing
+test, and is listed here with it.

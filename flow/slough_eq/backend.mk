@@ -43,6 +43,13 @@ export EQ_TRUNK_LAYERS    = M6-M7
 export EQ_FUNC_SDC        = $(PROJECT_ROOT)/constraints/slough_eq.func.sdc
 export EQ_SHIFT_SDC       = $(PROJECT_ROOT)/constraints/slough_eq.shift.sdc
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_before.tcl
+
+# clock_balance.tcl delays every clk_core sink net to the latest one. The
+# step is the longest delay of one chain stage at SS, so that no net
+# overshoots.
+export EQ_BALANCE_DRIVE_CELL = BUFx12f_ASAP7_75t_SL
+export EQ_BALANCE_CHAIN_CELL = BUFx4f_ASAP7_75t_SL
+export EQ_BALANCE_STEP_PS    = 25
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_after.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against

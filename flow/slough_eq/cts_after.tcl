@@ -20,6 +20,14 @@ if {![info exists apb_scan_inputs] || [llength $apb_scan_inputs] == 0} {
 set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_strip.tcl]
+
+# Sink arrivals are levelled before any repair, and the SDC is read again
+# because its port delays count from the mean arrival.
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(EQ_FUNC_SDC)
+estimate_parasitics -placement
+
 proc report_stage {title} {
     puts "== $title"
     report_worst_slack -max -digits 1
@@ -49,8 +57,16 @@ report_stage "func after repair"
 # 10 ps on both clocks. The two SDCs are read into one session, so the
 # functional exception and the shift mode's constant resets are taken
 # off by hand at each change.
-unset_path_exceptions -hold -to $apb_scan_inputs
+unset_path_exceptions -hold -from [all_registers -clock clk_apb -edge_triggered] \
+    -to $apb_scan_inputs
 source $::env(EQ_SHIFT_SDC)
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which leaves every gated flop untimed in shift. SE is held at 0 here
+# instead, so that those chains get their hold repair too.
+set gate_tests [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                    -filter "lib_pin_name == SE"]
+set_case_analysis 0 $gate_tests
 estimate_parasitics -placement
 report_stage "shift before repair"
 repair_timing_helper -hold -max_buffer_percent 60
@@ -61,6 +77,7 @@ report_stage "shift after repair"
 # ---------------------------------------------------------------------------
 
 unset_case_analysis [get_ports {rst_core_n rst_apb_n}]
+unset_case_analysis $gate_tests
 source $::env(EQ_FUNC_SDC)
 
 # Legalizing the delay cells moves core-domain cells, which lost up to

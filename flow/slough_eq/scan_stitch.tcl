@@ -289,16 +289,20 @@ foreach name $port_names {
     set net  [$term getNet]
     set buffer_name "scan_port_buffer_[regsub -all {\W+} $name _]"
     set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-    set pin_net [odb::dbNet_create $block "${buffer_name}_net"]
 
-    $term disconnect
-    $term connect $pin_net
+    # The port keeps its net, whose name a netlist writer gives the port,
+    # and the chain moves to a new net on the core side.
+    set core_net [odb::dbNet_create $block "${buffer_name}_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $core_net
+    }
     if {[$term getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $pin_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $pin_net
+        [$buffer findITerm Y] connect $core_net
+    } else {
+        [$buffer findITerm A] connect $core_net
+        [$buffer findITerm Y] connect $net
     }
 
     set box [$term getBBox]

@@ -43,9 +43,8 @@ if {![file exists $db_file]} {
 read_db $db_file
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(EQ_FUNC_SDC)
-
+# The parasitics come first, because the SDC's port delays count from the
+# mean clock arrival when it is read.
 set spef_file [file rootname $db_file].spef
 if {[file exists $spef_file]} {
     read_spef $spef_file
@@ -56,6 +55,9 @@ if {[file exists $spef_file]} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+
+set ::clock_tree_built 1
+read_sdc $::env(EQ_FUNC_SDC)
 puts "== stage $db_name at $corner, $parasitics, views from $views"
 
 # ---------------------------------------------------------------------------
@@ -260,5 +262,12 @@ if {$routed == 0} {
 # Shift mode
 # ---------------------------------------------------------------------------
 
+# The functional exception on the clk_apb chain links comes off first, and
+# the clock gates' SE is held at 0, because OpenSTA passes no edge through
+# a gate whose SE is 1.
+unset_path_exceptions -hold -from [all_registers -clock clk_apb -edge_triggered] \
+    -to $apb_scan_inputs
 read_sdc $::env(EQ_SHIFT_SDC)
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                         -filter "lib_pin_name == SE"]
 report_mode shift
