@@ -7,13 +7,11 @@ design  = "design.json"
 patience = 4
 
 [vars]
-base = "build/flow/slough_eq/results/asap7/slough_eq/base"
-run  = "build/flow/slough_eq/results/asap7/slough_eq/eco"
+run  = "build/flow/slough_eq/results/asap7/slough_eq/base"
 part = "build/flow/eq_part/views"
 
-# The routed top is the ECO stage's result (flow/slough_eq/eco.mk).
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$run/1_2_yosys.v"
 odb   = "$run/6_final.odb"
 gds   = "$run/6_final.gds"
 

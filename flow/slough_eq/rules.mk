@@ -10,7 +10,7 @@ TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_VIEWS   := $(TOP_WORK)/abstract
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/slough_eq/base
 TOP_CONFIG  := flow/slough_eq/config.mk
-TOP_CORES   := 4
+TOP_CORES   := 8
 
 TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))')
 TOP_SDC := constraints/slough_eq.func.sdc constraints/slough_eq.shift.sdc constraints/common/grade.sdc
@@ -165,7 +165,7 @@ slough_eq-route: $(TOP_STAMPS)/route.done
 slough_eq-final: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/stage_report.tcl $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/clock_strip.tcl flow/slough_eq/clock_balance.tcl flow/slough_eq/stage_report.tcl $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(call top_backend) clean_cts
@@ -211,3 +211,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 		EQ_IMAGE_DB=6_final.odb EQ_IMAGE=$(TOP_WORK)/slough_eq.final.png RUN_LOG_NAME_STEM=6_9_image
 	$(call top_backend) elapsed | tee $(TOP_WORK)/slough_eq.elapsed.txt
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# ECO on the routed top
+# ---------------------------------------------------------------------------
+
+include flow/slough_eq/eco.mk

@@ -1,0 +1,835 @@
+# ===========================================================================
+# eco.tcl : slew, clock slew and hold repair on the routed top
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ---------------------------------------------------------------------------
+# Procedures
+# ---------------------------------------------------------------------------
+
+# The two SDCs are read into one session, so the functional hold exception
+# on the clk_apb scan inputs and the shift mode's constant resets are taken
+# off by hand at each change, as in the clock tree stage. Clock gates get
+# SE held at 0 in shift, since OpenSTA passes no edge through a gate whose
+# SE is held at 1.
+proc enter_shift {} {
+    global apb_scan_inputs gate_tests
+    unset_path_exceptions -hold -from [all_registers -clock clk_apb -edge_triggered] \
+        -to $apb_scan_inputs
+    uplevel #0 [list source $::env(EQ_SHIFT_SDC)]
+    set_case_analysis 0 $gate_tests
+}
+
+proc enter_func {} {
+    global gate_tests
+    unset_case_analysis [get_ports {rst_core_n rst_apb_n}]
+    unset_case_analysis $gate_tests
+    uplevel #0 [list source $::env(EQ_FUNC_SDC)]
+}
+
+proc pin_slew {pin} {
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+        }
+    }
+    return $slew
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Nets from each clock port through tree buffers and clock gates, as the
+# clock checks walk them.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach clock [all_clocks] {
+        foreach port [get_property $clock sources] {
+            set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                dict set found $net 1
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst   [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set output NULL
+                    if {[regexp {^BUF} $master]} {
+                        set output [[$inst findITerm Y] getNet]
+                    } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                        set output [[$inst findITerm GCLK] getNet]
+                    }
+                    if {$output ne "NULL"} {
+                        lappend pending $output
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Load pins over a slew threshold, as {net pin slew}, on the clock network
+# or on all other signal nets.
+proc slew_misses {threshold clock} {
+    set clocked [dict create]
+    foreach net [clock_nets] {
+        dict set clocked $net 1
+    }
+    set nets [expr {$clock ? [dict keys $clocked] : [[ord::get_db_block] getNets]}]
+    set misses {}
+    foreach net $nets {
+        if {!$clock && ([dict exists $clocked $net] || [$net isSpecial])} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {$clock ? ![$iterm isInputSignal] && ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [pin_slew [iterm_pin $iterm]]
+            if {$slew > $threshold} {
+                lappend misses [list $net $iterm $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 2 $misses]
+}
+
+proc report_slews {label threshold clock} {
+    set misses [slew_misses $threshold $clock]
+    set worst ""
+    if {[llength $misses]} {
+        lassign [lindex $misses 0] net iterm slew
+        set worst [format ", worst %.1f ps at %s" $slew [get_full_name [iterm_pin $iterm]]]
+    }
+    puts [format "%-6s pins over %.0f ps: %d%s" $label $threshold [llength $misses] $worst]
+}
+
+proc report_figures {title} {
+    puts "== $title"
+    foreach corner $::env(CORNERS) {
+        puts [format "%-5s setup wns %8.1f ps  tns %10.1f ps   hold wns %8.1f ps  tns %10.1f ps" $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+    puts [format "failing endpoints: setup %d, hold %d" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc report_slew_figures {} {
+    global data_slew_limit clock_slew_limit
+    report_slews data  $data_slew_limit  0
+    report_slews clock $clock_slew_limit 1
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return NULL
+}
+
+proc inside {node box} {
+    lassign $node x y
+    expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
+}
+
+proc along {x y first second} {
+    set a [expr {abs([lindex $first 0] - $x) + abs([lindex $first 1] - $y)}]
+    set b [expr {abs([lindex $second 0] - $x) + abs([lindex $second 1] - $y)}]
+    expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}
+}
+
+# Shortest routed distance from the driver to every point of a net's own
+# wire, as {distance previous}. Points are {x y layer}. The router's paths
+# meet at shared points and at points inside another path's segment.
+proc route_tree {net driver_box} {
+    set segments {}
+    set path   [odb::dbWirePath]
+    set shape  [odb::dbWirePathShape]
+    set walker [odb::dbWirePathItr]
+    $walker begin [$net getWire]
+    while {[$walker getNextPath $path]} {
+        set point [$path cget -point]
+        set from  [list [$point getX] [$point getY] [[$path cget -layer] getName]]
+        while {[$walker getNextShape $shape]} {
+            set point [$shape cget -point]
+            set to    [list [$point getX] [$point getY] [[$shape cget -layer] getName]]
+            if {$to ne $from} {
+                lappend segments [list $from $to]
+            }
+            set from $to
+        }
+    }
+
+    set points [dict create]
+    foreach segment $segments {
+        foreach point $segment {
+            dict set points $point 1
+        }
+    }
+    set edges [dict create]
+    foreach segment $segments {
+        lassign $segment from to
+        lassign $from x1 y1 layer
+        lassign $to   x2 y2 other
+        set cuts [list $from $to]
+        if {$layer eq $other} {
+            dict for {point -} $points {
+                lassign $point x y point_layer
+                if {$point_layer eq $layer && $point ne $from && $point ne $to &&
+                    $x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+                    lappend cuts $point
+                }
+            }
+            set cuts [lsort -command [list along $x1 $y1] $cuts]
+        }
+        foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
+            set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+            dict lappend edges $a [list $b $length]
+            dict lappend edges $b [list $a $length]
+        }
+    }
+
+    set distance [dict create]
+    set previous [dict create]
+    set pending  [dict create]
+    dict for {point -} $edges {
+        if {[inside $point $driver_box]} {
+            dict set distance $point 0
+            dict set pending  $point 0
+        }
+    }
+    while {[dict size $pending]} {
+        set best ""
+        dict for {point value} $pending {
+            if {$best eq "" || $value < $best_value} {
+                set best       $point
+                set best_value $value
+            }
+        }
+        dict unset pending $best
+        foreach item [dict get $edges $best] {
+            lassign $item next length
+            set value [expr {$best_value + $length}]
+            if {![dict exists $distance $next] || $value < [dict get $distance $next]} {
+                dict set distance $next $value
+                dict set previous $next $best
+                dict set pending  $next $value
+            }
+        }
+    }
+    return [list $distance $previous]
+}
+
+# The wire point nearest the driver inside a pin's box.
+proc pin_point {distance box} {
+    set found ""
+    dict for {point value} $distance {
+        if {[inside $point $box] && ($found eq "" || $value < [dict get $distance $found])} {
+            set found $point
+        }
+    }
+    return $found
+}
+
+# Splits a routed net into equal lengths along its own wire, towards its
+# worst load, with one buffer at each cut. Every load beyond a cut moves to
+# that cut's buffer. Returns the number of buffers, 0 for a net that is
+# shorter than the given length or has a pin off its wire.
+proc split_route {net worst_iterm worst_slew target minimum_um master prefix} {
+    global dbu
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    lassign [route_tree $net [$driver getBBox]] distance previous
+
+    set load_points [dict create]
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+            continue
+        }
+        set point [pin_point $distance [$iterm getBBox]]
+        if {$point eq ""} {
+            utl::warn FLW 1201 "eco: [get_full_name [iterm_pin $iterm]] is off the wire of [$net getName]"
+            return 0
+        }
+        dict set load_points $iterm $point
+    }
+    set end    [dict get $load_points $worst_iterm]
+    set length [dict get $distance $end]
+    if {$length < $minimum_um * $dbu} {
+        return 0
+    }
+
+    set chain [list $end]
+    while {[dict exists $previous [lindex $chain 0]]} {
+        set chain [linsert $chain 0 [dict get $previous [lindex $chain 0]]]
+    }
+    set upstream [dict create]
+    dict for {iterm point} $load_points {
+        set points [dict create $point 1]
+        while {[dict exists $previous $point]} {
+            set point [dict get $previous $point]
+            dict set points $point 1
+        }
+        dict set upstream $iterm $points
+    }
+
+    # Wire delay grows with the square of the length.
+    set cuts  [expr {max(1, int(ceil(sqrt($worst_slew / $target))) - 1)}]
+    set moved [dict create]
+    set next_input ""
+    for {set cut $cuts} {$cut >= 1} {incr cut -1} {
+        set at [expr {$length * $cut / double($cuts + 1)}]
+        foreach near [lrange $chain 0 end-1] far [lrange $chain 1 end] {
+            if {[dict get $distance $far] >= $at} {
+                break
+            }
+        }
+        set share [expr {($at - [dict get $distance $near]) / max(1.0, [dict get $distance $far] - [dict get $distance $near])}]
+        set x [expr {([lindex $near 0] + $share * ([lindex $far 0] - [lindex $near 0])) / double($dbu)}]
+        set y [expr {([lindex $near 1] + $share * ([lindex $far 1] - [lindex $near 1])) / double($dbu)}]
+
+        set loads {}
+        dict for {iterm points} $upstream {
+            if {![dict exists $moved $iterm] && [dict exists $points $far]} {
+                dict set moved $iterm 1
+                lappend loads [iterm_pin $iterm]
+            }
+        }
+        if {$next_input ne ""} {
+            lappend loads $next_input
+        }
+        set buffer [insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+                        -buffer_name $prefix -net_name ${prefix}_net]
+        set next_input [get_pins [get_full_name $buffer]/A]
+    }
+    return $cuts
+}
+
+proc user_time {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# Worst slack at a pin for each corner, in ps.
+proc corner_slacks {pin side} {
+    set slacks [dict create]
+    foreach corner $::env(CORNERS) {
+        set ends [find_timing_paths -to $pin -path_delay $side -scenes $corner]
+        dict set slacks $corner [expr {[llength $ends] ? [user_time [[lindex $ends 0] slack]] : 1e6}]
+    }
+    return $slacks
+}
+
+# Clock arrival at a pin for each corner, midway between early and late.
+proc corner_arrivals {pin} {
+    set arrivals [dict create]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner seconds} [lindex [dict values $times] 0] {
+        dict set arrivals $corner [user_time $seconds]
+    }
+    return $arrivals
+}
+
+# The smaller of hold and setup slack over all corners once the clock pin
+# arrives earlier by the given time at each corner.
+proc skew_score {hold setup earlier} {
+    set score 1e6
+    dict for {corner shift} $earlier {
+        set score [expr {min($score, [dict get $hold $corner] + $shift, [dict get $setup $corner] - $shift)}]
+    }
+    return $score
+}
+
+# A register whose hold miss no delay cell can mend without a setup miss
+# takes its clock from higher up its own buffer chain, through a new tree
+# buffer beside that net's driver, so that the longer wire hangs on the new
+# buffer. The choice leaves the most slack on both sides, counting the new
+# buffer as one more stage like the register's own last one. No clock gate
+# is passed.
+proc skew_register {data_pin ratio reach_um master} {
+    global dbu
+    set inst  [sta::sta_to_db_inst [$data_pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set hold  [corner_slacks $data_pin min]
+    set setup [corner_slacks $data_pin max]
+    set worst_hold  [tcl::mathfunc::min {*}[dict values $hold]]
+    set worst_setup [tcl::mathfunc::min {*}[dict values $setup]]
+    if {$worst_hold >= 0 || $worst_setup >= -$ratio * $worst_hold} {
+        return 0
+    }
+
+    set at_clock [corner_arrivals [iterm_pin $clock]]
+    lassign [$inst getLocation] x y
+    set stage      ""
+    set best       ""
+    set best_score $worst_hold
+    set net [$clock getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach_um * $dbu} {
+            break
+        }
+        set at_input [corner_arrivals [iterm_pin $input]]
+        if {$stage eq ""} {
+            set stage [dict map {corner time} $at_input {expr {[dict get $at_clock $corner] - $time}}]
+        }
+        set earlier [dict map {corner time} $at_input {
+            expr {[dict get $at_clock $corner] - $time - [dict get $stage $corner]}
+        }]
+        set net   [$input getNet]
+        set score [skew_score $hold $setup $earlier]
+        if {$score > $best_score} {
+            set best       $net
+            set best_at    [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    utl::info FLW 1210 [format "eco: %s/CLK moves to %s, worst slack %.1f ps to %.1f ps" \
+        [$inst getName] [$best getName] $worst_hold $best_score]
+    $clock disconnect
+    $clock connect $best
+    insert_buffer -buffer_cell $master -load_pins [list [iterm_pin $clock]] -location $best_at \
+        -buffer_name eco_skew -net_name eco_skew_net
+    return 1
+}
+
+# Nets on functional paths within the given setup slack, kept unchanged
+# or released.
+proc hold_critical_nets {slack_ps keep} {
+    global critical_nets
+    if {$keep} {
+        set clocked [dict create]
+        foreach net [clock_nets] {
+            dict set clocked $net 1
+        }
+        set critical_nets [dict create]
+        foreach end [find_timing_paths -path_delay max -slack_max $slack_ps -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net ne "NULL" && ![dict exists $clocked $net]} {
+                    dict set critical_nets $net 1
+                }
+            }
+        }
+    }
+    dict for {net -} $critical_nets {
+        $net setDoNotTouch $keep
+    }
+    return [dict size $critical_nets]
+}
+
+# ---------------------------------------------------------------------------
+# Database, parasitics and constraints
+# ---------------------------------------------------------------------------
+
+# Liberty timing groups on outputs, and the clock gates' SE held against
+# its propagated value in shift
+suppress_message STA 1212
+suppress_message STA 1521
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach input [list $::env(ECO_SOURCE) $::env(ECO_SPEF)] {
+    if {![file exists $input]} {
+        utl::error FLW 1200 "eco: no $input"
+    }
+}
+read_db $::env(ECO_SOURCE)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# One set of extraction rules serves both corners.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# The port budgets count from the mean clock arrival, so the functional SDC
+# is read once the parasitics exist.
+set ::clock_tree_built 1
+source $::env(EQ_FUNC_SDC)
+if {![info exists apb_scan_inputs] || [llength $apb_scan_inputs] == 0} {
+    utl::error FLW 1202 "eco: the functional SDC named no clk_apb scan inputs"
+}
+set gate_tests [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+                    -filter "lib_pin_name == SE"]
+
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The specification's transition limits
+set data_slew_limit  90.0
+set clock_slew_limit 60.0
+
+set cells_before [llength [$block getInsts]]
+
+# ---------------------------------------------------------------------------
+# Figures before
+# ---------------------------------------------------------------------------
+
+report_figures "func before, extracted"
+report_slew_figures
+enter_shift
+report_figures "shift before, extracted"
+enter_func
+
+# ---------------------------------------------------------------------------
+# Incremental routing
+# ---------------------------------------------------------------------------
+
+remove_fillers
+set fillers [expr {$cells_before - [llength [$block getInsts]]}]
+
+source [file join [file dirname [info script]] grt_before.tcl]
+global_route -start_incremental
+
+# Nets that the edits touch take their parasitics from the global route.
+# Every other net keeps its extracted values, which are read again over
+# the estimate.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# ---------------------------------------------------------------------------
+# Scan port nets
+# ---------------------------------------------------------------------------
+
+# A netlist writer names a port's net after the port. Where the port sits
+# on another net while a core-side net carries the port's name, the two
+# nets drive one name in the netlist. The names are swapped. This comes
+# after the parasitics, which the SPEF gives by name.
+set renamed 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    set net  [$term getNet]
+    if {![string match scan_* $name] || $net eq "NULL" || [$net getName] eq $name} {
+        continue
+    }
+    set other [$block findNet $name]
+    if {$other eq "NULL"} {
+        continue
+    }
+    set core_name [$net getName]
+    if {![$net rename "${core_name}_eco"] || ![$other rename $core_name] || ![$net rename $name]} {
+        utl::error FLW 1203 "eco: cannot swap the names of $name and $core_name"
+    }
+    incr renamed
+}
+utl::info FLW 1204 "eco: $renamed scan port nets renamed"
+
+# ---------------------------------------------------------------------------
+# State before the edits
+# ---------------------------------------------------------------------------
+
+# Objects are kept by name, since a removed object's handle can come back
+# on a new one.
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set old_pins [$net getName] [net_pins $net]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Data slew
+# ---------------------------------------------------------------------------
+
+# The long nets in the strips and channels read up to three times their
+# global route estimate, which the resizer's own Steiner estimate does not
+# show. A net whose worst load is far along its wire gets buffers at
+# equal lengths of that wire. Shorter misses are left to repair_design.
+set slew_margin    $::env(SLEW_MARGIN)
+set data_target    [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set data_buffer    BUFx12f_ASAP7_75t_SL
+set route_split_um 40.0
+
+# insert_buffer -location crashes in the placer's search for a legal site
+# until the placer has read the rows, which check_placement does.
+check_placement
+
+set data_buffers 0
+set seen [dict create]
+foreach miss [slew_misses $data_target 0] {
+    lassign $miss net iterm slew
+    if {[dict exists $seen $net]} {
+        continue
+    }
+    dict set seen $net 1
+    incr data_buffers [split_route $net $iterm $slew $data_target $route_split_um $data_buffer eco_slew]
+}
+utl::info FLW 1205 "eco: $data_buffers buffers on long data nets"
+
+repair_design_helper
+
+# ---------------------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------------------
+
+# repair_design leaves clock nets alone. Each clock net with a pin over the
+# target gets tree buffers along its wire. The functional SDC is read again
+# afterwards, because its port delays count from the mean arrival.
+set clock_target [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set clock_buffer BUFx24_ASAP7_75t_SL
+
+set clock_buffers 0
+set seen [dict create]
+foreach miss [slew_misses $clock_slew_limit 1] {
+    lassign $miss net iterm slew
+    if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
+        continue
+    }
+    dict set seen $net 1
+    incr clock_buffers [split_route $net $iterm $slew $clock_target 0.0 $clock_buffer eco_clkbuf]
+}
+utl::info FLW 1206 "eco: $clock_buffers buffers on clock nets"
+source $::env(EQ_FUNC_SDC)
+
+# ---------------------------------------------------------------------------
+# Hold, then setup in func
+# ---------------------------------------------------------------------------
+
+report_figures "func after the slew repairs, estimated"
+
+# Nets that the edits touch are timed from the global route, which read
+# setup at SS up to 17 ps better than the extracted layout in the first
+# runs of this stage. Setup is repaired to a margin of 20 ps.
+set setup_margin 20
+
+# A hold cell adds about 1.6 times its early delay to the late path at SS.
+# Registers on port paths whose window is narrower than that get useful
+# skew first, from buffers within 40 um.
+set hold_misses {}
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$end vertex] pin]
+    if {![$pin is_top_level_port]} {
+        lappend hold_misses [get_full_name $pin]
+    }
+}
+set skewed 0
+foreach name $hold_misses {
+    incr skewed [skew_register [get_pins $name] 1.6 40.0 $::env(EQ_CLOCK_ROOT_CELL)]
+}
+utl::info FLW 1211 "eco: $skewed registers moved up their clock branch"
+
+unset_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -setup -setup_margin $setup_margin -skip_buffer_removal
+report_figures "func after repair, estimated"
+
+# ---------------------------------------------------------------------------
+# Hold in shift
+# ---------------------------------------------------------------------------
+
+# Signoff times shift hold on the data inputs too, where a hold cell costs
+# the functional path its setup. A hold cell adds up to about 85 ps at SS,
+# so nets on functional paths within 100 ps of failing setup stay as they
+# are in this pass.
+set kept [hold_critical_nets 100.0 1]
+utl::info FLW 1212 "eco: $kept nets on functional paths kept for the shift pass"
+
+enter_shift
+report_figures "shift before repair, estimated"
+unset_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -setup -skip_buffer_removal
+report_figures "shift after repair, estimated"
+enter_func
+hold_critical_nets 100.0 0
+
+# ---------------------------------------------------------------------------
+# Func again
+# ---------------------------------------------------------------------------
+
+# Setup comes last, because the session's fast corner carries the slow
+# corner's late derate, so that its hold repair overshoots at FF and takes
+# setup from the port paths at SS.
+unset_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use $::env(EQ_HOLD_CELLS)
+repair_timing_helper -setup -setup_margin $setup_margin -skip_buffer_removal
+report_figures "func after the second pass, estimated"
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Only new and resized cells move. Every other cell is locked while the
+# placer legalizes them, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Wires of changed nets
+# ---------------------------------------------------------------------------
+
+set added   0
+set resized 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+        incr added
+    } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set changed [$iterm getNet] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net])} {
+        dict set changed $net 1
+    }
+}
+set removed [expr {$cells_before - $fillers + $added - [llength [$block getInsts]]}]
+
+set unrouted 0
+dict for {net -} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+set open_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open_nets
+    }
+}
+utl::info FLW 1207 "eco: $added cells added, $resized resized, $removed removed, [dict size $changed] nets changed, $open_nets nets to route"
+
+# The new hold cells crowd the west column, where the flow's own global
+# route needed 17 extra rounds. What overflow is left goes to the detailed
+# router, whose violations are the measure.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+report_figures "func after the edits, estimated"
+report_slew_figures
+enter_shift
+report_figures "shift after the edits, estimated"
+enter_func
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# The router can stop at a pin without an access point (DRT-1231) on a net
+# next to a moved cell that the edits did not touch. That net's wire goes
+# too, and the router runs again.
+set attempts 3
+for {set attempt 1} {1} {incr attempt} {
+    set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+    if {![catch {tee -variable route_log $route_command} message]} {
+        break
+    }
+    set nets [dict create]
+    foreach line [split $route_log \n] {
+        if {![string match *DRT-1231* $line]} {
+            continue
+        }
+        foreach word [regexp -all -inline {\S+} $line] {
+            set pin [get_pins -quiet $word]
+            if {[llength $pin] == 1} {
+                dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
+                break
+            }
+        }
+    }
+    if {[dict size $nets] == 0 || $attempt == $attempts} {
+        utl::error FLW 1208 "eco: detailed routing stopped: $message"
+    }
+    dict for {net -} $nets {
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 1209 "eco: [dict size $nets] nets with a pin without access, routing again"
+}
+
+# ---------------------------------------------------------------------------
+# Fill and supplies
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
