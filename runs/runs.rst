@@ -77,7 +77,37 @@ core. A dash means the stage that gives the figure was not reached.
      - 0 (first route)
      - -
      - die 899.64 x 128.52 um
+   * - r06
+     - eq_part
+     - bcfd2f9
+     - routed, GDS, SIGNOFF PASS
+     - +12.6
+     - 0
+     - +16.9 (FF)
+     - 0
+     - 0
+     - 5,332 um2 cells, 11,511 um2 core
+   * - r06
+     - slough_eq
+     - before b251c57
+     - routed, GDS, whole sign-off
+     - +10.2
+     - 0
+     - -80.4
+     - 0
+     - 0
+     - die 888.30 x 126.90 um
+   * - r07
+     - slough_eq
+     - b251c57
+     - routed, GDS, whole sign-off
+     - -28.4
+     - -255.4
+     - -4.3
+     - 0
+     - 0
+     - 3,851 um2 cells, 87.6% with partitions
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
-report stage and reduced to 420 pixels wide with 32 colours for this folder
-(``convert -resize 420x -colors 32``).
+report stage and reduced to 32 colours for this folder, the partition's
+also to 420 pixels wide (``convert -resize 420x -colors 32``).

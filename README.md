@@ -9,18 +9,23 @@ hardened partitions (`eq_part`, 16 channels and 8 SRAM macros each) and a top
 (`slough_eq`) with the APB register file, the depth-zone timing and the
 frame-update engine.
 
-![eq_part routed](runs/eq_part_final.png)
+![slough_eq routed](runs/slough_eq_final.png)
 
-*eq_part routed (run r04): even tap bank on the west edge, odd tap bank and
-energy register file on the east edge, history register files at the north
-edge. The placed top is in runs/slough_eq_place.png.*
+*slough_eq routed (run r07): the eight partitions in one row, the west column
+with the APB register file, the configuration crossing and the update engine,
+and the north and south strips. The routed partition is in
+runs/eq_part_final.png.*
 
-**Status: not signed off.** The partition is routed to GDS, and its second
-whole `signoff run` (commit 84ebdbe) ends SIGNOFF OPEN: 26 checks pass
-(timing at every corner and mode, clocks, electrical, DRC, LVS, equivalence,
-gate simulation, power) and only the IR drop is open, as listed in
-signoff/pending (run record r04). The top is placed (r03) and has a clock
-tree (r05); its routing, GDS and sign-off are open.
+**Status: not signed off.** The partition `eq_part` is signed off: its whole
+`signoff run` (commit bcfd2f9, run r06) ends `SIGNOFF PASS eq_part: 27
+passed`. The top is routed to GDS; its whole run on r07 (commit b251c57, with
+the rules of 36d5c6a) passed 25 checks, among them drc, lvs, ir, clocks,
+crossings, gatesim and levels, and failed slack and electrical. The scripted
+ECO stage for those (`make slough_eq-eco`) is written, but its first run had
+not converged in detailed routing, so sign-off reads the base run. equiv and
+rtl stay open on a fault of the check. Every open item is listed in
+signoff/pending. The RTL is frozen at commit d399405 (specification,
+section 8).
 
 ## Targets and measured results
 
@@ -29,33 +34,40 @@ measurement, with the commit and run that produced it.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | b4520be, bench `test=workload` | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | b4520be, bench `test=workload` | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | b4520be, bench `test=update` | met |
-| Bench runs under `signoff` | all pass | 11 of 11 | b4520be, `--only lock,design,bench` | met |
-| Coverage, lines and branches | 90% | passed | b4520be, `--only mutants,coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | b4520be, `--only mutants` | met, 3 survivors listed in tb/README.rst |
-| Core clock at SS, derated, eq_part | 1.0 GHz | setup +5.9 ps routed, sign-off parasitics | 6ede880, r04 | met |
-| Core clock at SS, derated, top's own paths | 1.0 GHz | WNS -11.3 ps after placement, ideal clocks | 8bc7f02, r03 | open |
-| Hold at FF, eq_part | met | +2.7 ps routed, both modes | 6ede880, r04 | met, thin (a block loses 4 to 6 ps inside the top) |
-| Hold, top | met at FF | -272.8 ps on 1,876 clk_apb scan inputs after placement; their func repair is still open | 8bc7f02 r03, 0b8fe07 r05 | open |
-| Partition cells | planned 25,000, ceiling 50,000 | 35,645 synthesized | b18585a, r02 | within ceiling; plan corrected |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 20,296 synthesized, 22,713 placed | 8bc7f02, r03 | within ceiling |
-| Starting utilization, partition | 54% | 54.0% | b18585a, r02 | met |
-| SLVT share | at most 35% of cells | 19.5% eq_part routed, 17.4% top placed | 6ede880 r04, 8bc7f02 r03 | met so far |
-| Setup and hold in every mode and corner, eq_part routed | met | func and shift at SS, TT, FF met | 6ede880, r04 | met |
-| Maximum transition 90 ps data, 60 ps clock, eq_part | met, no waiver | electrical passed; clock pins 59.6 ps worst at SS | 6ede880, r04 | met |
-| Partition skew and insertion | skew within budget, 200 ps insertion | 34.7 ps skew, 251 ps mean insertion at SS | 6ede880, r04 | insertion over budget |
-| Core skew through the hierarchy | at most 100 ps | about 129 ps worst pair at SS after the top's tree, placement parasitics | 0b8fe07, r05 | open |
-| Clock trunks on trunk layers, eq_part | at least 95% | 96.6% on M5 and M6 | 6ede880, r04 | met |
-| Static IR drop, eq_part | 1.5% | 3.12% VDD, 3.21% VSS (macro power counted twice, see r04) | 6ede880, r04 | open |
-| Channels between partitions | at most 10 um | 6.0 um | 8bc7f02 r03, 0b8fe07 r05 | met |
-| Top die | 7:1 | 899.64 x 128.52 um | 0b8fe07, r05 | met |
-| DRC and LVS, eq_part | clean | passed | 6ede880, r04 | met |
-| DRC and LVS, top | clean | not run | | open |
+| Latency, input port to output port | at most 18 cycles | 16 | d399405, bench `test=workload` | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | d399405, bench `test=workload` | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | d399405, bench `test=update` | met |
+| Bench runs under `signoff` | all pass | 15 of 15 items | b251c57, r07 sign-off | met |
+| Coverage, lines and branches | 90% | passed | b251c57, r07 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | d399405, `--only mutants` | met, 3 survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bcfd2f9, r06 | met |
+| Setup and hold, eq_part, every mode and corner | met | setup +12.6 ps at SS, hold +16.9 ps at FF | bcfd2f9, r06 | met |
+| Setup and hold, top, every mode and corner | met | setup -28.4 ps (35 endpoints at SS), hold -4.3 ps | b251c57, r07 | open |
+| Maximum transition 90 ps data, top | no waiver | 112 pins over at SS | b251c57, r07 | open |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.6 ps at SS; top 43.3 ps at TT (sign-off), 80.0 ps at SS (own check) | bcfd2f9 r06, b251c57 r07 | open at the top |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 1.16% | bcfd2f9 r06, b251c57 r07 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 57.4 ps worst path at SS (own check, extracted) | b251c57, r07 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 39.9 ps | b251c57, r07 | met |
+| Insertion budgets | 350 ps to a partition pin, 200 ps inside | 653 to 699 ps to the pins, 231 ps mean and 256 ps worst inside | b251c57, r07 | open |
+| Clock trunks on trunk layers | at least 95% | eq_part 96.6% on M5 and M6; top 58.2% on M6 and M7 | bcfd2f9 r06, b251c57 r07 | open at the top |
+| SLVT share | at most 35% of cells | eq_part 16.9%, top 21.9% | b251c57, r07 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized | bcfd2f9, r06 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 28,345 placed | b251c57, r07 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | b251c57, r07 own check | met |
+| Top die | 7:1 | 888.30 x 126.90 um | b251c57, r07 | met |
+| DRC and LVS | clean | both levels passed | bcfd2f9 r06, b251c57 r07 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | b251c57, r07 own check | met |
+| Flat timing across the hierarchy | met | SS func setup -23.0 ps, hold -4.3 ps | b251c57, r07 own check | open |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
+
+Open items with their figures and causes are listed in signoff/pending. Two
+of them are faults of the sign-off command (rows starting with `tool:`):
+equiv and rtl compare each partition's scan_in pins, which the RTL ties to
+0 and the top's scan stitch joins to its chains after placement. The
+partition's own rtl and equiv checks with scan_en at 0 and the scan shift
+simulation stand in for them.
 
 ## Layout of the repository
 
@@ -87,7 +99,10 @@ off.
 | Command | What it does |
 |---|---|
 | `scripts/ci.sh` | the test command: model tests, bench, coverage and mutants under `signoff`, the four-state simulation, the partition flow through placement with its checks, top synthesis, and `signoff --early` on both levels |
-| `make eq_part-place` | partition through detailed placement |
-| `make eq_part-check` | partition flow checks and floorplan check |
+| `make eq_part-views` | partition to GDS and its timing views, one corner a session |
+| `make slough_eq-eco` | top to GDS, then the ECO stage on the routed database |
+| `make own-checks` | the project's own checks: flat timing, hierarchy skew and insertion, clock slew and trunk layers, SLVT share, floorplan figures, scan-enable proof, scan shift simulation, four-state simulation |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and the own checks (hours) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `signoff run signoff/eq_part.toml` | whole sign-off of the partition (needs the routed database) |
+| `signoff run signoff/slough_eq.toml` | whole sign-off of the top (needs the routed top and the partition's views and GDS) |
