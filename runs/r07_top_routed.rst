@@ -77,3 +77,10 @@ tenth iteration:
 
 So sign-off still reads the base run. The insertion budgets of the plan and
 the trunk-layer share need the hand-built trunk, which is not built.
+
+A rerun from the clock tree with a 30 ps setup margin in both repairs and a
+35% slew margin at global routing (run r08, not committed) had +20.2 ps of
+setup and -34.1 ps of hold at SS after the tree, and after global routing
+-17.2 ps of setup and -67.2 ps of hold at SS on the two strobe inputs, whose
+hold repair the setup margin now refused. It was stopped in detailed routing
+to land within the session, and its settings were not kept.

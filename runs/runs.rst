@@ -107,6 +107,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - 3,851 um2 cells, 87.6% with partitions
+   * - r08
+     - slough_eq
+     - not committed
+     - global route, stopped in detailed routing
+     - -17.2
+     - -31.8
+     - -67.2
+     - 0
+     - -
+     - as r07, repair margins raised
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
