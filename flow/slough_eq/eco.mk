@@ -2,7 +2,7 @@
 # eco.mk : ECO stage on the routed slough_eq top
 # ===========================================================================
 
-# Included by rules.mk, whose ROOT, BUILD, TOP_WORK, TOP_RESULTS,
+# Included by rules.mk, whose ROOT, TOP_WORK, TOP_RESULTS,
 # TOP_STAMPS, TOP_CORES, TOP_BACKEND, TOP_SDC, top_backend, FORCE and stamp
 # it uses. The result is the ORFS variant eco beside the base run.
 

@@ -87,8 +87,8 @@ proc clock_nets {} {
     return [dict keys $found]
 }
 
-# Load pins over a slew threshold, as {net pin slew}, on the clock network
-# or on all other signal nets.
+# Signal pins over a slew threshold, as {net pin slew}, on the clock
+# network or on all other nets.
 proc slew_misses {threshold clock} {
     set clocked [dict create]
     foreach net [clock_nets] {
@@ -101,7 +101,7 @@ proc slew_misses {threshold clock} {
             continue
         }
         foreach iterm [$net getITerms] {
-            if {$clock ? ![$iterm isInputSignal] && ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
                 continue
             }
             set slew [pin_slew [iterm_pin $iterm]]
@@ -584,11 +584,14 @@ foreach net [$block getNets] {
 # Data slew
 # ---------------------------------------------------------------------------
 
-# The long nets in the strips and channels read up to three times their
-# global route estimate, which the resizer's own Steiner estimate does not
-# show. A net whose worst load is far along its wire gets buffers at
+# The long nets in the strips and channels are routed up to twice their
+# Steiner length, much of it on M2, which the resizer's own Steiner
+# estimate does not show. A net whose worst load is far along its wire gets buffers at
 # equal lengths of that wire. Shorter misses are left to repair_design.
-set slew_margin    $::env(SLEW_MARGIN)
+# The margin is the stage's own, wider than the flow's 20%, because the
+# routed slews in the west column read up to 45% over this session's
+# estimate in the first runs of the stage.
+set slew_margin    35
 set data_target    [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
 set data_buffer    BUFx12f_ASAP7_75t_SL
 set route_split_um 40.0
@@ -601,7 +604,7 @@ set data_buffers 0
 set seen [dict create]
 foreach miss [slew_misses $data_target 0] {
     lassign $miss net iterm slew
-    if {[dict exists $seen $net]} {
+    if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
         continue
     }
     dict set seen $net 1
@@ -609,7 +612,7 @@ foreach miss [slew_misses $data_target 0] {
 }
 utl::info FLW 1205 "eco: $data_buffers buffers on long data nets"
 
-repair_design_helper
+repair_design -slew_margin $slew_margin -verbose
 
 # ---------------------------------------------------------------------------
 # Clock slew
@@ -641,9 +644,12 @@ source $::env(EQ_FUNC_SDC)
 report_figures "func after the slew repairs, estimated"
 
 # Nets that the edits touch are timed from the global route, which read
-# setup at SS up to 17 ps better than the extracted layout in the first
-# runs of this stage. Setup is repaired to a margin of 20 ps.
-set setup_margin 20
+# setup at SS up to 20 ps better than the extracted layout in the first
+# runs of this stage. Setup is repaired to 20 ps, and the hold passes leave
+# 30 ps. With 30 ps for both, the setup passes sped up the port paths and
+# the strobe registers lost 30 ps more of hold.
+set setup_margin      20
+set hold_setup_margin 30
 
 # A hold cell adds about 1.6 times its early delay to the late path at SS.
 # Registers on port paths whose window is narrower than that get useful
@@ -662,7 +668,7 @@ foreach name $hold_misses {
 utl::info FLW 1211 "eco: $skewed registers moved up their clock branch"
 
 unset_dont_use $::env(EQ_HOLD_CELLS)
-repair_timing_helper -hold -max_buffer_percent 60
+repair_timing_helper -hold -setup_margin $hold_setup_margin -max_buffer_percent 60
 set_dont_use $::env(EQ_HOLD_CELLS)
 repair_timing_helper -setup -setup_margin $setup_margin -skip_buffer_removal
 report_figures "func after repair, estimated"
@@ -678,12 +684,16 @@ report_figures "func after repair, estimated"
 set kept [hold_critical_nets 100.0 1]
 utl::info FLW 1212 "eco: $kept nets on functional paths kept for the shift pass"
 
+# The session's fast corner carries the slow corner's late derate, which
+# overstates hold at FF by about 40 ps at this insertion, so the shift pass
+# takes no further margin. With 10 ps it hung about 700 delay cells on the
+# register file's chains.
 enter_shift
 report_figures "shift before repair, estimated"
 unset_dont_use $::env(EQ_HOLD_CELLS)
-repair_timing_helper -hold -max_buffer_percent 60
+repair_timing_helper -hold -hold_margin 0 -setup_margin $hold_setup_margin -max_buffer_percent 60
 set_dont_use $::env(EQ_HOLD_CELLS)
-repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -setup -setup_margin $setup_margin -skip_buffer_removal
 report_figures "shift after repair, estimated"
 enter_func
 hold_critical_nets 100.0 0
@@ -696,9 +706,17 @@ hold_critical_nets 100.0 0
 # corner's late derate, so that its hold repair overshoots at FF and takes
 # setup from the port paths at SS.
 unset_dont_use $::env(EQ_HOLD_CELLS)
-repair_timing_helper -hold -max_buffer_percent 60
+repair_timing_helper -hold -setup_margin $hold_setup_margin -max_buffer_percent 60
 set_dont_use $::env(EQ_HOLD_CELLS)
 repair_timing_helper -setup -setup_margin $setup_margin -skip_buffer_removal
+
+# The shift pass hangs hold cells on the scan outputs of the register
+# file's SDFHx1 flops, whose QN also drives logic, and routed slews there
+# reached 130 ps at SS against an estimate under 90. A last repair_design
+# pass, free to resize the hold cells, mends what the estimate shows.
+unset_dont_use $::env(EQ_HOLD_CELLS)
+repair_design -slew_margin $slew_margin -verbose
+set_dont_use $::env(EQ_HOLD_CELLS)
 report_figures "func after the second pass, estimated"
 
 # ---------------------------------------------------------------------------
