@@ -84,3 +84,12 @@ setup and -34.1 ps of hold at SS after the tree, and after global routing
 -17.2 ps of setup and -67.2 ps of hold at SS on the two strobe inputs, whose
 hold repair the setup margin now refused. It was stopped in detailed routing
 to land within the session, and its settings were not kept.
+
+The committed version of the ECO stage (commit f862ac1) was run on a copy of
+the r06 routed top, on 4 threads in 29 minutes, and routed with no violation.
+It added 597 cells and resized 520. A sign-off run of structure, electrical,
+slack and routing on its result gave structure and routing passing, setup
++11.4 ps at SS, hold missing only at u_depth/line_strobe_q by 3.1 ps at SS,
+8 data pins over 90 ps at SS (worst 98.7 ps) and no clock pin over 60 ps in
+the project's clock check. DRC, LVS, equivalence, power and IR were not run
+on it, and it has not run on r07.

@@ -21,8 +21,11 @@ runs/eq_part_final.png.*
 passed`. The top is routed to GDS; its whole run on r07 (commit b251c57, with
 the rules of 36d5c6a) passed 25 checks, among them drc, lvs, ir, clocks,
 crossings, gatesim and levels, and failed slack and electrical. The scripted
-ECO stage for those (`make slough_eq-eco`) is written, but its first run had
-not converged in detailed routing, so sign-off reads the base run. equiv and
+ECO stage for those (`make slough_eq-eco`) is written. A draft of it did not
+converge in detailed routing on r07; the committed version converged on a
+copy of the r06 top (setup +11.4 ps, hold only -3.1 ps on one strobe input,
+8 slew pins up to 98.7 ps) but has not run on r07, so sign-off reads the
+base run. equiv and
 rtl stay open on a fault of the check. Every open item is listed in
 signoff/pending. The RTL is frozen at commit d399405 (specification,
 section 8).
