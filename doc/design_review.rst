@@ -7,7 +7,9 @@ slough-eq design review
 =============================
 
 The plan was reviewed against the requirements before design work started,
-and again by a second reading of the plan. Each finding below was shown with a
+and again by a second reading of the plan. The top's clock structure of
+release 1.1 (specification, section 6.1) had a review of its own (section
+2). Each finding below was shown with a
 failing case. The table gives the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their plusargs (``test=NAME``).
@@ -116,3 +118,62 @@ The findings of both readings are listed below.
      - medium
      - The 3% is shared as 1.5% inside a partition and 1.5% at the top (specification, section 6), and ``ir_drop_pct`` is 1.5 in the locked limits of both levels.
      - Sign-off check ``ir`` of each level, on the grids of ``flow/eq_part/pdn.tcl`` and ``flow/slough_eq/pdn.tcl``. Measured 0.64% in the partition (run r06) and 1.16% at the top (run r07), 1.80% together. Release run: figures pending.
+
+2. Top clock structure
+======================
+
+The top's clock was rebuilt for release 1.1 to put 95% of its wire above
+the leaf level on M6 and M7. The changed section of the specification was
+reviewed against the requirements alone, and the findings are listed
+below. Flow runs are named by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The branch legs in the channels have no spacing rule. Ten legs run side by side at mid height, and the trim allows 56 ps of estimated slew. Unruled trunk segments beside signal wires read 74 ps routed against under 35 ps estimated in run r10, so a leg trimmed to 56 ps would read over 60 ps routed.
+     - high
+     - Open. Routed in run r13 the worst clock pin read 52.9 ps at SS, so the slew holds, but the legs of one branch share a gap of about 20 M7 tracks, and their routed capacitance ranges from about 10 to 20 fF, which spreads the branches' delays. The spacing rule is to be put on the branch legs, with one gap a branch.
+     - ``clock_check`` at every corner and mode on the routed top, stage report after routing (register groups, run r13).
+   * - CR-2
+     - The column's branch reads as one net of 223 um from the node above channel 0 (103 um of M6 and 120 um of M7), which would reach about 74 ps of wire delay and over 60 ps of slew, and would load the node that drives ``u_part0`` and ``u_part1``.
+     - high
+     - The branch has a head of its own at the node and a stage at each corner of the column's east side, so no segment is longer than 120 um, and the hub stands at the centre of the column's registers. The specification now says so.
+     - Stage reports of run r13 (clock slew at every clock pin at SS and FF, register groups), ``clock_check`` on the routed top.
+   * - CR-3
+     - The share figure depends on which nets count. If a tap that drives clock gates counted as above the leaf level, ``clk_apb``'s 17 tap nets would add about 600 um below M6 and the share would fall to 89.7%. The short tree nets in the column would also route low.
+     - medium
+     - The specification gives the rule that ``flow/common/clock_check.tcl`` applies: a net lies above the leaf level only when every load is a clock buffer, so a tap that drives gates is a leaf net. The tree nets are counted with the rest, and every clock buffer stands in a gap between M7 straps.
+     - ``clock_check`` trunk share on the routed top at every corner and mode, guide share in the stage report after global routing (run r13).
+   * - CR-4
+     - The trim is calibrated on the placement estimate. Routed, the trunk read 18 to 23% under its estimate (run r11). If the branches below the last node shift the same way, the top's registers move against the partitions' fixed view by up to 50 ps at SS, and the target is the mean of all tree paths of the view, not of the partition's port registers.
+     - medium
+     - Open. Run r13 confirmed the fault: routed and extracted, the span groups read 552 to 604 ps at SS and the column 541 ps, against the partitions' registers at 572 ps, where the placement estimate had them all within 20 ps. FF hold then failed by 17.6 ps on 13 endpoints after the ECO stage. The fix is the spacing rule of CR-1 and a second trim on the extracted parasitics in the ECO stage.
+     - Stage report after routing (register groups), sign-off's port-register skew and hold at FF, ``hier_skew``.
+   * - CR-5
+     - In shift mode a chain that passed from a ``clk_apb`` register to a ``clk_core`` register would miss hold by about 420 ps, because the column's ``clk_core`` registers now hang on the full trunk.
+     - medium
+     - No change. The ``clk_apb`` registers form a chain of their own (``flow/slough_eq/scan_stitch.tcl``), so no chain crosses between the clocks.
+     - Scan shift simulation through every chain, sign-off's ``crossings`` and shift-mode hold at FF.
+   * - CR-6
+     - The clock gate cell is not named, and a gate may drive 40 registers directly. A gate of small drive would exceed 60 ps of slew at SS.
+     - medium
+     - Every clock gate is an ICGx5, as the specification now says, and a gate with more than 40 register loads drives a tree of its own.
+     - Stage reports of run r13: no clock pin over 60 ps at SS or FF with the placement estimate, ``clock_check`` on the routed top.
+   * - CR-7
+     - The stream controller hangs on the node above channel 2 and the column on the node above channel 0, so their paths to ``u_part4`` to ``u_part7`` share only the trunk up to the centre node. About 400 ps on each side is not common, which costs about 65 ps of setup at SS and needs about 60 ps of hold at FF.
+     - low
+     - No change. The same held for the taps of run r12. The paths are timed with the derates and repaired like any other.
+     - Sign-off setup and hold at SS and FF in both modes.
+   * - CR-8
+     - The table of nets and wire does not match the stage list (trunk 1,738 um and 16 stage outputs, span branches 3,280 um, pin access about 186 um).
+     - low
+     - The table is taken from the global route of run r13, and pin access is counted per net as measured in run r12.
+     - Stage report after global routing (run r13).
+

@@ -724,11 +724,11 @@ tree. ``clk_apb`` has a small tree in the west column. At least 95% of the
 non-leaf clock wire lies on the trunk layers (M5 and M6 in a partition, M6 and
 M7 at the top), and every clock pin sees at most 60 ps of slew.
 
-6.1 Top clock trunk
--------------------
+6.1 Top clock trunk and branches
+--------------------------------
 
-The top's ``clk_core`` trunk is built by the flow's own script ahead of the
-tree builder, which grows only the leaf trees below the trunk's taps. The
+Every level of the top's clock is built by the flow's own scripts, and the
+tree builder does not run at the top. The
 clock port lies on the west edge at the height of the north strip. Because
 every partition pin must see the same trunk delay and ``u_part7``'s pin lies
 835 um from the port, every pin gets exactly 834.7 um of trunk wire. A spine
@@ -778,19 +778,130 @@ to 335 ps at SS (run r11). Without that rule, the segments with signal
 wires beside them carried as much coupling as ground capacitance and read
 up to 74 ps of slew (run r10).
 
-The top's own registers hang on nine taps, each a BUFx12f driven from a last
-node. The north strip and the south strip of each last node's span have a
-tap each, and the south tap is fed by a BUFx24 through an M7 drop down the
-channel. The west column and the strip ends above and below it hang on the
-node above channel 0, which also drives ``u_part0`` and ``u_part1``, so
-that the chain paths between the column and ``u_part0`` share the whole trunk.
-The tree builder grows the leaf tree below each tap and below each clock
-gate, and a chain of clock buffers ahead of each tap then brings its
-registers up to the partitions' registers, whose arrival is the pin's plus
-the insertion that the partition view gives. Sink nets that still lie more
-than one stage early get a chain of their own, mostly the free branches
-beside a clock gate. ``clk_apb`` has its tree from a root buffer in the west
-column, grown by the tree builder.
+The top's own registers must see the partition pin's arrival plus the
+partition's own insertion, 239 ps at SS (the mean of the partition view's
+tree paths, 216 to 261 ps). A clock net lies above the leaf level when
+every load is a clock buffer, so a net that drives a register, a clock
+gate or a partition pin is a leaf net. Every net above the leaf level
+counts toward the 95% trunk figure, and detailed routing adds about 1.4 um
+of pin access below M6 to each such net (run r12). With W um of such wire
+on M6 and M7 and N such nets, the routed share is about W / (W + 1.4 N),
+so each net must carry at least 27 um of M6 and M7 on average. The
+structure below therefore makes the delay in stages that each drive a long
+M7 leg, and has few short nets above the leaf level. Run r12 had 432 such
+nets, 367 of them short nets below the taps (balance chains, the tree
+builder's levels and clock-gate outputs driving one buffer).
+
+Each channel with top registers at its ends gets a branch from its span's
+last node. The head stands at the last node and drives M7 down the channel
+to a fork at mid height. From the fork a north branch climbs and a south
+branch descends, each through six stages that stand alternately at its
+strip and 58 um from it, so both strips see the same delay and the legs of
+the two branches do not share a height. The last stage drives the tap at
+the register group, a BUFx16f that drives its registers directly (12 north
+and 16 south registers a lane). The stream controller's 58 registers above
+channel 3 hang on the node above channel 2, whose head (a BUFx24) drives
+the north strip to channel 3 and the first of six stages there.
+
+The M7 straps of the top (two 0.544 um straps every 2.7 um) leave no M7
+track in a global routing cell column under a strap pair. A leg that
+leaves a pin there overflows, and global routing's overflow rounds then
+move it to M5, outside the clock layers. With every stage at the channel's
+centre, the legs overflowed M7 by 2,288 with the rounds off, and the
+rounds put 1,100 um of clock wire on M5 (run r13). Every clock buffer
+therefore stands centred in the nearest gap between straps (1.5 um, about
+20 M7 tracks), the stages at one height in successive rows. The stages are
+fixed before legalizing, so that the logic moves around them.
+
+The west column hangs on the node above channel 0, so that the chains
+between the column and ``u_part0`` share the whole trunk. Its head at that
+node drives 103 um of M6 along the north strip to a stage at the column's
+north-east corner, which drives 120 um of M7 down the column's east side to
+a stage at its south-east corner. That stage drives the hub at the centre
+of the column's registers. The hub drives the two clock gates of the column
+(``u_update`` and ``u_cfg_sync``, 723 and 739 registers) and a stage that
+stands for a gate's delay in front of the 355 free registers. Below a gate
+and below that stage, the registers are parted across the wider side of
+their area into taps of at most 40 registers and 30 um of span, and the
+taps into groups of at most five under a BUFx12 each (21 and 20 taps under
+the gates, 18 under the stage). A clock gate with at most 40 registers
+drives them directly. ``clk_apb`` follows the same rules from the root
+buffer at its port: 178 pins (114 clock gates, each counted as four
+registers, and 64 registers) on 16 taps under four BUFx12, and the one gate
+with 64 registers on two taps. Every clock gate is an ICGx5.
+
+The branches are built with BUFx12 stages and land up to 45 ps late at SS.
+A trim then gives the stages of each branch the cell (BUFx4f to BUFx24)
+that brings their registers' mean arrival nearest the partitions', with
+every clock pin that they drive under 56 ps of slew with the placement
+estimate. The free registers of the column are first matched to its gated
+ones. The trim runs in an OpenROAD session at SS alone, because arrivals
+are taken midway between their early and late derated values, as sign-off
+takes them for the hierarchy skew. In run r13 it chose BUFx12f for the
+span branches, BUFx6f for the stream controller's and BUFx16f for the
+column's, and the top's register groups landed between 590 and 612 ps
+against the partitions' 609 ps.
+
+Most of the branches' delay is in cells, so it follows the partition's
+tree across corners. A 58 um leg adds about 3 ps of wire delay to a stage
+of about 27 ps. At FF the partition's tree takes 0.71 of its SS delay and
+the branches about 0.66, so the top's registers arrive 10 to 25 ps before
+the partitions' at FF (run r13, placement estimate), against within 20 ps
+at SS. That is inside the 100 ps hierarchy skew, and hold repair at FF
+covers the paths from the top's registers into the partitions, as it did
+in run r12, where the top's registers were 11 ps early at FF. The routed
+figures differ from the placement estimate. In run r13 the routed and
+extracted register groups read 541 to 604 ps at SS against the partitions'
+572 ps, because the legs of a branch share one gap between M7 straps and
+their coupling differs from leg to leg. The spacing rule on the legs and
+a second trim on the extracted parasitics are the open fixes.
+
+The nets above the leaf level are counted below, with their guide wire
+from the global route of run r13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Nets above the leaf level
+     - Guide wire (um)
+     - Below M6 (um)
+   * - Ports to root buffers
+     - 2
+     - 1
+     - 0
+   * - Trunk
+     - 12
+     - 1,309
+     - 0
+   * - Span branches (channels 0, 2, 4 and 6)
+     - 56
+     - 3,568
+     - 3
+   * - Stream controller branch
+     - 7
+     - 465
+     - 0
+   * - West column
+     - 19
+     - 1,118
+     - 140
+   * - ``clk_apb`` below the root buffer
+     - 6
+     - 244
+     - 23
+   * - Total
+     - 102
+     - 6,704
+     - 166
+
+Global routing kept 97.5% of this wire on M6 and M7 with its overflow
+rounds on, and zero overflow at the end. With about 1.4 um of pin access
+for each of the 102 nets, that projects 95.5% routed, and the routed top of
+run r13 read 95.2%. The wire below M6 at global routing lies on a few tree
+nets of the west column, which the overflow rounds move to M4 and M5 while
+they clear about 360 overflow of signal nets elsewhere (scan enable nets
+under the M7 straps in the channels).
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside

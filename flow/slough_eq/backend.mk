@@ -23,39 +23,33 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(EQ_TIMING_VIEWS)/eq_part_FF.lib
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The trunk (clock_trunk.tcl) drives the partitions' clock pins and the
-# taps of the top's own registers, and the tree builder grows only the
-# leaf trees below the taps and the clock gates. Leaf clusters are small
-# because the strips are one or two rows high, and clusters of 30 within
-# 40 um left 99 clock pins over 60 ps there.
-export CTS_ARGS = -sink_clustering_enable \
-                  -sink_clustering_size 16 \
-                  -sink_clustering_max_diameter 20 \
-                  -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-                  -root_buf BUFx24_ASAP7_75t_SL \
-                  -apply_ndr none \
-                  -repair_clock_nets
+# The trunk (clock_trunk.tcl) drives the partitions' clock pins, and the
+# branches (clock_branches.tcl) every register and clock gate of the top.
+# The tree builder has no job here.
+export EQ_TRUNK_CELL    = BUFx24_ASAP7_75t_SL
+export EQ_BRANCH_CELL   = BUFx12_ASAP7_75t_SL
+export EQ_TAP_CELL      = BUFx16f_ASAP7_75t_SL
+export EQ_TREE_CELL     = BUFx12_ASAP7_75t_SL
+export EQ_TAP_SINKS     = 40
+export EQ_TAP_SPAN      = 30
+export EQ_TREE_FANOUT   = 5
+export EQ_BRANCH_STAGES = 6
+export EQ_BRANCH_LEG    = 58
+export EQ_COLUMN_STAGES = 2
 
-export EQ_TRUNK_CELL     = BUFx24_ASAP7_75t_SL
-export EQ_TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_SL
+# clock_trim.tcl sizes each branch's stages from these cells, keeping
+# every clock pin that they drive under the slew target at SS.
+export EQ_TRIM_CELLS        = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                              BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export EQ_CLOCK_SLEW_TARGET = 56
 
-# Leaf nets whose far loads read over this slew at SS are split.
-export EQ_CLOCK_SPLIT_CELL  = BUFx24_ASAP7_75t_SL
-export EQ_CLOCK_SLEW_TARGET = 52
 export EQ_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
-export EQ_CLOCK_ROOT_CELL = BUFx12_ASAP7_75t_SL
+export EQ_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export EQ_CLOCK_RC_LAYER  = M6
 export EQ_TRUNK_LAYERS    = M6-M7
 export EQ_FUNC_SDC        = $(PROJECT_ROOT)/constraints/slough_eq.func.sdc
 export EQ_SHIFT_SDC       = $(PROJECT_ROOT)/constraints/slough_eq.shift.sdc
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_before.tcl
-
-# clock_balance.tcl delays the taps and sink nets to the partitions'
-# register arrival. The step is the longest delay of one chain stage at
-# SS, so that no net overshoots.
-export EQ_BALANCE_DRIVE_CELL = BUFx12f_ASAP7_75t_SL
-export EQ_BALANCE_CHAIN_CELL = BUFx4f_ASAP7_75t_SL
-export EQ_BALANCE_STEP_PS    = 25
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_after.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against

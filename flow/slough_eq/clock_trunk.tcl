@@ -2,8 +2,7 @@
 # clock_trunk.tcl : clk_core trunk along the north strip
 # ===========================================================================
 
-# The trunk is built here, ahead of the tree builder, which then grows only
-# the leaf trees below the trunk's taps (-clk_nets). Every partition clock
+# Every partition clock
 # pin lies 834.7 um of trunk wire from the root buffer at the west port:
 # a spine of four 115.8 um segments to the centre of the strip, then a
 # binary tree over the channel centres, whose last nodes drive two
@@ -20,11 +19,8 @@ proc um {value} {
 }
 
 set trunk_master [$db findMaster $::env(EQ_TRUNK_CELL)]
-set tap_master   [$db findMaster $::env(EQ_TRUNK_TAP_CELL)]
-foreach {name master} [list $::env(EQ_TRUNK_CELL) $trunk_master $::env(EQ_TRUNK_TAP_CELL) $tap_master] {
-    if {$master eq "NULL"} {
-        utl::error FLW 1160 "clock_trunk: no $name in the libraries"
-    }
+if {$trunk_master eq "NULL"} {
+    utl::error FLW 1160 "clock_trunk: no $::env(EQ_TRUNK_CELL) in the libraries"
 }
 
 # ---------------------------------------------------------------------------
@@ -127,72 +123,17 @@ foreach {side mid node outer} {west 2 1 {0 2} east 4 5 {4 6}} {
 }
 
 # ---------------------------------------------------------------------------
-# Partition drops and leaf taps
+# Partition pins
 # ---------------------------------------------------------------------------
 
-# Each last node drives the clock pins of its two partitions and the taps
-# of the top's own registers in its span: the north strip, the south
-# strip by an M7 drop down the channel, and for the node above channel 0
-# the west column too.
-set ::tap_nets {}
-set taps [dict create]
+# Each last node drives the clock pins of the two partitions beside it,
+# 53.1 um to either side, and the branch to the top's own registers of its
+# span (clock_branches.tcl).
 foreach {k node_net} $last_nodes {
     foreach part [list $k [expr {$k + 1}]] {
         [[lindex $partitions $part] findITerm clk_core] disconnect
         [[lindex $partitions $part] findITerm clk_core] connect $node_net
     }
-    set x [channel_centre $k]
-    dict set taps north_$k [trunk_stage tap_north_$k $tap_master $node_net $x $tap_y]
-    set feed [trunk_stage feed_south_$k $trunk_master $node_net $x $tap_y]
-    dict set taps south_$k [trunk_stage tap_south_$k $tap_master $feed $x $south_y]
-}
-set column_feed [trunk_stage feed_column $trunk_master [dict get [lrange $last_nodes 0 1] 0] \
-                     [channel_centre 0] $tap_y]
-dict set taps column [trunk_stage tap_column $tap_master $column_feed [expr {$part_x0 - 1.0}] [expr {$part_top - 1.0}]]
-
-# The top's own sinks go to the tap of their span: the west column and
-# the strips above and below it, then the strips by the nearest last node.
-set moved [dict create]
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "eq_part"} {
-        continue
-    }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {$x < $part_x0} {
-        set tap column
-    } else {
-        set side [expr {$y >= $part_top ? "north" : "south"}]
-        if {$y >= [$core yMin] / double($dbu) + 2.0 && $y < $part_top} {
-            utl::warn FLW 1164 [format "clock_trunk: %s/%s at (%.1f, %.1f) stands in a channel" \
-                [$inst getName] [[$iterm getMTerm] getName] $x $y]
-            set side [expr {$y >= ($part_top / 2.0) ? "north" : "south"}]
-        }
-        set nearest 0
-        foreach k {0 2 4 6} {
-            if {abs($x - [channel_centre $k]) < abs($x - [channel_centre $nearest])} {
-                set nearest $k
-            }
-        }
-        set tap ${side}_$nearest
-    }
-    $iterm disconnect
-    $iterm connect [dict get $taps $tap]
-    dict incr moved $tap
-}
-if {[llength [$root_net getITerms]] != 2} {
-    utl::error FLW 1165 "clock_trunk: [expr {[llength [$root_net getITerms]] - 2}] sinks left on clk_core_root"
-}
-
-dict for {tap net} $taps {
-    if {![dict exists $moved $tap]} {
-        utl::warn FLW 1166 "clock_trunk: tap $tap has no sinks"
-        continue
-    }
-    lappend ::tap_nets [$net getName]
-    utl::info FLW 1167 "clock_trunk: tap $tap [dict get $moved $tap] sinks"
 }
 
 # ---------------------------------------------------------------------------
@@ -204,29 +145,5 @@ foreach inst $::trunk_cells {
     $inst setPlacementStatus FIRM
 }
 
-utl::info FLW 1168 [format "clock_trunk: %d buffers, %d taps, partition pins from %.1f to %.1f um" \
-    [llength $::trunk_cells] [llength $::tap_nets] [lindex $pins 0] [lindex $pins end]]
-
-# ---------------------------------------------------------------------------
-# Nets for the tree builder
-# ---------------------------------------------------------------------------
-
-# The tree builder grows the taps' leaf trees, the trees behind the clock
-# gates of both clocks, which it grows only when listed, and clk_apb's
-# tree from its root buffer.
-set leaf_roots $::tap_nets
-foreach inst [$block getInsts] {
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend leaf_roots [$gated getName]
-        }
-    }
-}
-set apb_root [$block findNet clk_apb_root]
-if {$apb_root eq "NULL"} {
-    utl::error FLW 1169 "clock_trunk: no clk_apb_root net"
-}
-lappend leaf_roots [$apb_root getName]
-lappend ::env(CTS_ARGS) -clk_nets [join $leaf_roots " "]
-utl::info FLW 1170 "clock_trunk: [llength $leaf_roots] nets for the tree builder"
+utl::info FLW 1168 [format "clock_trunk: %d buffers, partition pins from %.1f to %.1f um" \
+    [llength $::trunk_cells] [lindex $pins 0] [lindex $pins end]]

@@ -15,16 +15,25 @@ read_func
 set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] clock_strip.tcl]
-source $::env(EQ_COMMON_DIR)/clock_split.tcl
-
-# The split buffers are made in odb, and the resizer's insert_buffer in the
-# balance stops on the stale estimate (EST-0104) until it is made again.
-estimate_parasitics -placement
-
-# Sink arrivals are levelled before any repair, and the SDC is read again
-# because its port delays count from the mean arrival.
-source [file join [file dirname [info script]] clock_balance.tcl]
+# The branch stages are sized in a session at SS alone, and the SDC is
+# read again after, because its port delays count from the mean arrival.
+set trim_db  $::env(RESULTS_DIR)/4_1_branches.odb
+set trim_out $::env(RESULTS_DIR)/4_1_trim.txt
+write_db $trim_db
+file delete $trim_out
+exec env EQ_TRIM_DB=$trim_db EQ_TRIM_OUT=$trim_out openroad -no_init -no_splash -exit -threads 1 \
+    [file join [file dirname [info script]] clock_trim.tcl] >@ stdout 2>@ stderr
+set handle [open $trim_out]
+set trimmed 0
+while {[gets $handle line] >= 0} {
+    lassign $line name master
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    incr trimmed
+}
+close $handle
+if {$trimmed == 0} {
+    utl::error FLW 1178 "cts_after: $trim_out names no branch stage"
+}
 read_func
 estimate_parasitics -placement
 

@@ -104,7 +104,20 @@ foreach clock [all_clocks] {
 detailed_placement
 
 # ---------------------------------------------------------------------------
-# Trunk
+# Trunk and branches
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] clock_branches.tcl]
+
+# ---------------------------------------------------------------------------
+# Tree builder
+# ---------------------------------------------------------------------------
+
+# Every level of both clocks is built above, and the tree builder would
+# buffer the taps and gates again. The flow's stage calls it in any case,
+# so for this stage the command only reports.
+rename clock_tree_synthesis eq_tree_builder
+proc clock_tree_synthesis {args} {
+    utl::info FLW 1189 "cts_before: every clock level is built by clock_branches.tcl, the tree builder does not run"
+}

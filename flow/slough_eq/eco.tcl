@@ -620,9 +620,10 @@ utl::info FLW 1217 "eco: $restored hold cells given back their master after the 
 set clock_target [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}]
 set clock_buffer BUFx24_ASAP7_75t_SL
 
-# The trunk's nets are left alone: a buffer on one side of the trunk
-# delays that side's partitions and taps alone, and in run r10 one on the
-# west branch put 61 of 138 port registers more than 50 ps from their mean.
+# The trunk's and branches' nets are left alone: a buffer on one side of
+# the trunk delays that side's partitions and registers alone, and in run
+# r10 one on the west branch put 61 of 138 port registers more than 50 ps
+# from their mean.
 set clock_buffers 0
 set seen [dict create]
 foreach miss [slew_misses $clock_slew_limit 1] {
@@ -631,7 +632,7 @@ foreach miss [slew_misses $clock_slew_limit 1] {
         continue
     }
     dict set seen $net 1
-    if {[regexp {^(clk_core_root|clock_trunk_)} [$net getName]]} {
+    if {[regexp {^(clk_core_root|clock_trunk_|clock_branch_|clock_column_)} [$net getName]]} {
         utl::warn FLW 1213 [format "eco: trunk net %s left at %.1f ps" [$net getName] $slew]
         continue
     }

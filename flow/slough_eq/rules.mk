@@ -169,7 +169,7 @@ slough_eq-route: $(TOP_STAMPS)/route.done
 slough_eq-final: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/clock_trunk.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/clock_strip.tcl flow/common/clock_split.tcl flow/slough_eq/clock_balance.tcl flow/slough_eq/stage_report.tcl $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/clock_trunk.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/clock_branches.tcl flow/slough_eq/clock_trim.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/stage_report.tcl $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(call top_backend) clean_cts
@@ -204,18 +204,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 # ---------------------------------------------------------------------------
 
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/route.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/route.hash flow/common/image.tcl flow/slough_eq/clock_image.tcl,$(wildcard $(PART_RESULTS)/6_final.gds))
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/route.hash flow/slough_eq/clock_image.tcl,$(wildcard $(PART_RESULTS)/6_final.gds))
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
 	$(call top_backend) clean_finish
 	$(call top_backend) do-finish
 	$(call top_backend) do-gds
 	$(call top_stage_report,6_9,6_final.odb)
-	$(call top_backend) run RUN_SCRIPT=$(ROOT)/flow/common/image.tcl \
-		EQ_IMAGE_DB=6_final.odb EQ_IMAGE=$(TOP_WORK)/slough_eq.final.png RUN_LOG_NAME_STEM=6_9_image
 	$(call top_backend) run RUN_SCRIPT=$(ROOT)/flow/slough_eq/clock_image.tcl EQ_IMAGE_DB=6_final.odb \
-		EQ_IMAGE_CLOCK=$(TOP_WORK)/slough_eq.clock.png EQ_IMAGE_TRUNK=$(TOP_WORK)/slough_eq.trunk.png \
-		RUN_LOG_NAME_STEM=6_9_clock_image
+		EQ_IMAGE_FINAL=$(TOP_WORK)/slough_eq.final.png EQ_IMAGE_CLOCK=$(TOP_WORK)/slough_eq.clock.png \
+		EQ_IMAGE_TRUNK=$(TOP_WORK)/slough_eq.trunk.png RUN_LOG_NAME_STEM=6_9_clock_image
 	$(call top_backend) elapsed | tee $(TOP_WORK)/slough_eq.elapsed.txt
 	cp $< $@
 

@@ -147,6 +147,24 @@ if {$inside ne ""} {
     puts [format "worst partition offset %+.1f ps" $worst_offset]
 }
 
+# Arrival by register group: the tap or leaf net that drives the clock
+# pin, without its index.
+set group_times [dict create]
+dict for {pin corners} [dict get $latencies clk_core] {
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    regsub {^clock_tap_(.*)_[0-9]+_net$} $net {\1} group
+    dict for {scene seconds} $corners {
+        dict lappend group_times $group [expr {$seconds * 1e12}]
+    }
+}
+puts "== register groups clk_core"
+foreach group [lsort [dict keys $group_times]] {
+    set times [dict get $group_times $group]
+    puts [format "%-40s %4d  min %6.1f  mean %6.1f  max %6.1f ps" $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times]]
+}
+
 # ---------------------------------------------------------------------------
 # Clock pin slew
 # ---------------------------------------------------------------------------
@@ -240,9 +258,42 @@ foreach net $trunk_nets {
         }
     }
 }
+
+# Before detailed routing, the global router's guides give the same
+# figure by layer. Detailed routing then adds about 1.4 um of pin access
+# below M6 to each net (run r12), which the projection counts.
+set guided  0
+set guides  [dict create]
+foreach net $trunk_nets {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        dict incr guides [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+    if {[llength [$net getGuides]]} {
+        incr guided
+    }
+}
+
 puts "== clock trunk"
-if {$routed == 0} {
+if {$routed == 0 && $guided == 0} {
     puts "trunk nets [llength $trunk_nets], none routed yet"
+} elseif {$routed == 0} {
+    if {$guided != [llength $trunk_nets]} {
+        utl::error FLW 1179 "stage_report: $guided of [llength $trunk_nets] trunk nets have guides"
+    }
+    set total 0
+    set on_trunk 0
+    dict for {layer length} $guides {
+        incr total $length
+        if {$layer in {M6 M7}} {
+            incr on_trunk $length
+        }
+        puts [format "%-4s %10.1f um guide" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
+    }
+    set wire  [expr {$total / double([$block getDbUnitsPerMicron])}]
+    set share [expr {$on_trunk / double(max(1, $total))}]
+    puts [format "trunk nets %d, guide %.1f um, guide share on M6 and M7 %.1f%%, projected routed share %.1f%%" \
+        $guided $wire [expr {100.0 * $share}] [expr {100.0 * $share * $wire / ($wire + 1.4 * $guided)}]]
 } else {
     if {$routed != [llength $trunk_nets]} {
         utl::error FLW 1127 "stage_report: $routed of [llength $trunk_nets] trunk nets routed"
