@@ -853,8 +853,9 @@ in run r12, where the top's registers were 11 ps early at FF. The routed
 figures differ from the placement estimate. In run r13 the routed and
 extracted register groups read 541 to 604 ps at SS against the partitions'
 572 ps, because the legs of a branch share one gap between M7 straps and
-their coupling differs from leg to leg. The spacing rule on the legs and
-a second trim on the extracted parasitics are the open fixes.
+their coupling differs from leg to leg. The spacing rule on the legs took
+twice their M7 tracks and lowered the share at global routing from 97.5%
+to 95.8% (run r14), so a trim on the extracted parasitics is the open fix.
 
 The nets above the leaf level are counted below, with their guide wire
 from the global route of run r13.

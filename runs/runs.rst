@@ -157,6 +157,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - release 1.0; databases the same as r06 and r11
+   * - r13
+     - slough_eq
+     - 6c98fc5
+     - ECO stage, sign-off subset (development checkout)
+     - +25.9
+     - 0
+     - -0.7
+     - 0
+     - -
+     - clock rebuilt as branches; trunk share 95.0%, port-register skew 54.3 ps
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -38,16 +38,8 @@ set slew_target $::env(EQ_CLOCK_SLEW_TARGET)
 # Target
 # ---------------------------------------------------------------------------
 
-set handle  [open $::env(EQ_TIMING_VIEWS)/eq_part_SS.lib]
-set liberty [read $handle]
-close $handle
-set tree_paths {}
-foreach side {min max} {
-    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}]
-    if {[regexp $pattern $liberty -> value]} {
-        lappend tree_paths $value
-    }
-}
+source [file join [file dirname [info script]] view_paths.tcl]
+set tree_paths [view_tree_paths $::env(EQ_TIMING_VIEWS)/eq_part_SS.lib]
 if {[llength $tree_paths] != 2} {
     utl::error FLW 1150 "clock_trim: no clock tree paths in the partition's SS view"
 }

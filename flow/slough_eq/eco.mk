@@ -36,7 +36,7 @@ eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
 eco_limit = timeout 14400 bash -c "$(call eco_orfs) $(1)"
 
 ECO_SCRIPTS := flow/slough_eq/eco.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/eco.mk flow/slough_eq/grt_before.tcl \
-               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl
+               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/view_paths.tcl
 
 .PHONY: slough_eq-eco
 slough_eq-eco: $(ECO_STAMPS)/eco.done

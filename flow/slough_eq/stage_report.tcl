@@ -87,16 +87,8 @@ report_mode func
 # view. A partition register then sees the pin arrival plus that figure.
 # A view of the placed partition has an ideal clock and no such paths, so
 # only the pin arrivals are given.
-set handle [open $view_file]
-set liberty [read $handle]
-close $handle
-set tree_paths {}
-foreach side {min max} {
-    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)}]
-    if {[regexp $pattern $liberty -> value]} {
-        lappend tree_paths $value
-    }
-}
+source [file join [file dirname [info script]] view_paths.tcl]
+set tree_paths [view_tree_paths $view_file]
 switch -- [llength $tree_paths] {
     0       { set inside {} }
     2       { set inside [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}] }
@@ -274,30 +266,10 @@ foreach net $trunk_nets {
     }
 }
 
-puts "== clock trunk"
-if {$routed == 0 && $guided == 0} {
-    puts "trunk nets [llength $trunk_nets], none routed yet"
-} elseif {$routed == 0} {
-    if {$guided != [llength $trunk_nets]} {
-        utl::error FLW 1179 "stage_report: $guided of [llength $trunk_nets] trunk nets have guides"
-    }
-    set total 0
-    set on_trunk 0
-    dict for {layer length} $guides {
-        incr total $length
-        if {$layer in {M6 M7}} {
-            incr on_trunk $length
-        }
-        puts [format "%-4s %10.1f um guide" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
-    }
-    set wire  [expr {$total / double([$block getDbUnitsPerMicron])}]
-    set share [expr {$on_trunk / double(max(1, $total))}]
-    puts [format "trunk nets %d, guide %.1f um, guide share on M6 and M7 %.1f%%, projected routed share %.1f%%" \
-        $guided $wire [expr {100.0 * $share}] [expr {100.0 * $share * $wire / ($wire + 1.4 * $guided)}]]
-} else {
-    if {$routed != [llength $trunk_nets]} {
-        utl::error FLW 1127 "stage_report: $routed of [llength $trunk_nets] trunk nets routed"
-    }
+# Prints the length on each layer, and returns the total in um and the
+# share on M6 and M7.
+proc layer_share {lengths suffix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set total 0
     set on_trunk 0
     dict for {layer length} $lengths {
@@ -305,9 +277,27 @@ if {$routed == 0 && $guided == 0} {
         if {$layer in {M6 M7}} {
             incr on_trunk $length
         }
-        puts [format "%-4s %10.1f um" $layer [expr {$length / double([$block getDbUnitsPerMicron])}]]
+        puts [format "%-4s %10.1f um%s" $layer [expr {$length / double($dbu)}] $suffix]
     }
-    puts [format "trunk nets %d, share on M6 and M7 %.1f%%" $routed [expr {100.0 * $on_trunk / max(1, $total)}]]
+    return [list [expr {$total / double($dbu)}] [expr {100.0 * $on_trunk / max(1, $total)}]]
+}
+
+puts "== clock trunk"
+if {$routed == 0 && $guided == 0} {
+    puts "trunk nets [llength $trunk_nets], none routed yet"
+} elseif {$routed == 0} {
+    if {$guided != [llength $trunk_nets]} {
+        utl::error FLW 1179 "stage_report: $guided of [llength $trunk_nets] trunk nets have guides"
+    }
+    lassign [layer_share $guides " guide"] wire share
+    puts [format "trunk nets %d, guide %.1f um, guide share on M6 and M7 %.1f%%, projected routed share %.1f%%" \
+        $guided $wire $share [expr {$share * $wire / ($wire + 1.4 * $guided)}]]
+} else {
+    if {$routed != [llength $trunk_nets]} {
+        utl::error FLW 1127 "stage_report: $routed of [llength $trunk_nets] trunk nets routed"
+    }
+    lassign [layer_share $lengths ""] wire share
+    puts [format "trunk nets %d, share on M6 and M7 %.1f%%" $routed $share]
 }
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,159 @@
+.. ===========================================================================
+.. r13_top_clock.rst : top clock rebuilt as branches
+.. ===========================================================================
+
+==========================================
+r13 and r14: slough_eq with branches
+==========================================
+
+Run r13 rebuilt the top's clock below the trunk's last nodes by script
+(``flow/slough_eq/clock_branches.tcl`` and ``clock_trim.tcl``,
+specification section 6.1), in place of the taps, the tree builder's leaf
+trees and the balance chains of runs r10 to r12. The tree builder no
+longer runs at the top. The top was placed again from synthesis in a
+development checkout, which gave the placement of r12, and ran from the
+clock tree to the ECO stage on 8 cores against the routed partition of
+run r06. Commit 6c98fc5 holds its scripts, with the trim's cells listed in
+another order, which matters only for two equal gaps. Before the flow run, the structure was judged in sessions that
+build the clock on the placed database and report it at SS and FF, each
+in 30 s to 2 minutes, and in global routes of their databases with the
+overflow rounds off and on.
+
+Clock tree
+==========
+
+The table below compares the top's clock of r12 with that of r13 at SS.
+Figures at the tree are from the flow's stage report with placement
+parasitics, and routed figures from ``flow/common/clock_check.tcl`` and
+the stage report on the extracted base database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r13
+   * - Nets above the leaf level
+     - 432
+     - 102
+   * - Their wire on M6 and M7, global route
+     - 86.5%
+     - 97.5%
+   * - Their wire on M6 and M7, routed
+     - 71.1%
+     - 95.2%
+   * - Clock buffers below the trunk
+     - 892 clock tree buffers in all
+     - 154 (stages, taps and tree buffers)
+   * - Top registers at the tree, against the partitions' 609 ps
+     - 589 to 614 ps
+     - 590 to 612 ps
+   * - Top register groups routed, against the partitions' 572 ps
+     - not reported by group
+     - 541 to 604 ps
+   * - Worst clock pin, routed, SS
+     - 56.6 ps
+     - 52.9 ps
+   * - Setup at SS, routed base
+     - +0.6 ps after the ECO stage
+     - +24.4 ps
+   * - Hold at FF, routed base, functional mode
+     - met after the ECO stage
+     - -17.8 ps, 13 endpoints
+
+Cause and fix
+=============
+
+With every stage of a branch at its channel's centre, the legs of all
+stages shared one global routing cell column. Under the top's M7 strap
+pairs such a column holds no track, so with the overflow rounds off M7
+overflowed by 2,288, and with them on the rounds put 1,100 um of clock
+wire on M5. A count of the guides placed 1,028 of 4,538 um of clock M7
+wire in columns under strap pairs. Every clock buffer now stands centred
+in the nearest gap between straps, the stages of one height in successive
+rows, and the legs of the north and south branches no longer share a
+height. With the rounds off, M7 overflow fell to 8, and with them on the
+clock wire below M6 fell to 166 um, all on tree nets of the west column
+and of ``clk_apb``.
+
+The remaining overflow with the rounds off (M2 181 and M3 176) belongs to
+scan enable nets whose pins stand under the M7 straps in the channels. The
+rounds clear it, and in doing so move a few tree nets of the column to M4
+and M5. The shadow clock gate's tree (``u_cfg_sync``, 739 registers over
+the whole height of the column) holds most of that wire.
+
+Routed, the register groups spread over 63 ps, where the placement
+estimate had them within 22 ps. The legs of a branch run side by side in
+one gap of about 20 M7 tracks, without the spacing rule, and their
+extracted capacitance ranges from about 10 to 20 fF. The column's groups
+arrive 25 to 32 ps before the partitions' registers and the group of
+``south_0`` 32 ps after. The ECO stage, whose timing passes are off,
+left FF hold at -17.6 ps in the functional mode and -13.7 ps in shift.
+
+Sign-off
+========
+
+The ECO stage's database was judged by ``signoff run --only
+timing,parasitics,placement,routing,ir`` (not a sign-off), and by the
+project's ``clock_check`` at every corner and mode. The clock check passes
+everywhere: 95.0% of the 102 nets' wire on M6 and M7 (the ECO stage moved
+0.2% since the base), worst clock pin 57.7 ps. Sign-off's subset failed
+on two groups, as the excerpt shows.
+
+.. code-block:: text
+
+   FAIL  slack        31 of 33 items passed
+         fail hold/func/FF: -0.000311 ns (at least 0), in_data[3] to u_stream_io/in_data_q[3]$_DFF_P_/D; 5 of 4101 endpoints miss
+         fail hold/shift/FF: -0.00065 ns (at least 0), u_update/divide_s[7]$_DFFE_PP_/QN to u_update/divide_negative$_DFFE_PP_/SI; 6 of 6970 endpoints miss
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk_core: 0.054257 ns (at most 0.05), u_stream_io/out_data[14]$_SDFF_PN0_/CLK at 0.6042, mean 0.55; 28 of 138 port registers over
+   PASS  ir           2 of 2 items passed
+
+The port registers spread because the branches do: ``south_0`` arrives
+32 ps after the partitions' registers and ``south_4`` 20 ps before them.
+
+Run r14: spacing rule on the legs
+=================================
+
+Run r14 repeated r13 from global routing with the double-spacing rule on
+every branch and column net as well as the trunk's strip segments, to even
+out the legs' coupling (review finding CR-1). It was judged at global
+routing and stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global routing
+     - r13
+     - r14
+   * - Nets with the spacing rule
+     - 7
+     - 78
+   * - M7 usage
+     - 3.46%
+     - 6.21%
+   * - Guide wire on M6 and M7
+     - 97.5%
+     - 95.8%
+   * - Projected routed share
+     - 95.5%
+     - 93.8%
+   * - Setup at SS, hold at FF (placement parasitics)
+     - +27.2 ps, +11.7 ps
+     - +16.2 ps, +11.7 ps
+
+The rule takes about twice the M7 tracks of each leg in the gaps between
+the straps, so more legs overflow and the overflow rounds move them below
+M6. The spacing rule on the legs is therefore not kept. The spread of the
+routed branches needs another fix, such as a trim on the extracted
+parasitics or legs that do not share a gap.
+
+Not done
+========
+
+The ECO stage ran without its timing passes, so the hold misses of the
+routed base stand. The own checks other than ``clock_check_slough_eq_SS_func``
+(PASS, 95.2%) were not run on this database, and neither was a full
+sign-off. The fixes named by the clock review (doc/design_review.rst,
+CR-1 and CR-4) are open: the spacing rule on the branch legs and a second
+trim on the extracted parasitics, of which run r14 tried the first.
