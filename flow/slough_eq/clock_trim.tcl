@@ -38,7 +38,7 @@ set slew_target $::env(EQ_CLOCK_SLEW_TARGET)
 # Target
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] view_paths.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 set tree_paths [view_tree_paths $::env(EQ_TIMING_VIEWS)/eq_part_SS.lib]
 if {[llength $tree_paths] != 2} {
     utl::error FLW 1150 "clock_trim: no clock tree paths in the partition's SS view"
@@ -67,26 +67,6 @@ utl::info FLW 1152 [format "clock_trim: partition registers at %.1f ps, insertio
 # ---------------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------------
-
-# Register clock pins below a net, through tree buffers and clock gates.
-proc registers_below {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^BUF} $master]} {
-            lappend pins {*}[registers_below [[$inst findITerm Y] getNet]]
-        } elseif {[regexp {^ICG} $master]} {
-            lappend pins {*}[registers_below [[$inst findITerm GCLK] getNet]]
-        } else {
-            lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
 
 proc mean_arrival {pins} {
     sta::worst_slack_cmd max

@@ -28,15 +28,21 @@ ECO_OWN_TOP := $(filter $(TOP_RESULTS)/6_final.odb,$(ECO_SOURCE))
 # run with EQ_ECO_TIMING=1.
 EQ_ECO_TIMING ?= 0
 
+# The clock trim leaves no register group more than this many ps before
+# the latest one, half of sign-off's port-register window of 50 ps either
+# side of the mean, less the spread within a group.
+EQ_ECO_CLOCK_SPREAD ?= 20
+
 eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
-	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) EQ_ECO_TIMING=$(EQ_ECO_TIMING)
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) EQ_ECO_TIMING=$(EQ_ECO_TIMING) \
+	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD)
 
 # Each ORFS call of the stage stops after four hours, so that a hung
 # router fails the stage. timeout signals its whole process group.
 eco_limit = timeout 14400 bash -c "$(call eco_orfs) $(1)"
 
 ECO_SCRIPTS := flow/slough_eq/eco.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/eco.mk flow/slough_eq/grt_before.tcl \
-               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/view_paths.tcl
+               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/clock_groups.tcl
 
 .PHONY: slough_eq-eco
 slough_eq-eco: $(ECO_STAMPS)/eco.done

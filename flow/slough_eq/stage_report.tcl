@@ -87,7 +87,7 @@ report_mode func
 # view. A partition register then sees the pin arrival plus that figure.
 # A view of the placed partition has an ideal clock and no such paths, so
 # only the pin arrivals are given.
-source [file join [file dirname [info script]] view_paths.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 set tree_paths [view_tree_paths $view_file]
 switch -- [llength $tree_paths] {
     0       { set inside {} }
