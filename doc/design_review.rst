@@ -154,8 +154,8 @@ below. Flow runs are named by their record in runs/.
    * - CR-4
      - The trim is calibrated on the placement estimate. Routed, the trunk read 18 to 23% under its estimate (run r11). If the branches below the last node shift the same way, the top's registers move against the partitions' fixed view by up to 50 ps at SS, and the target is the mean of all tree paths of the view, not of the partition's port registers.
      - medium
-     - Open. Run r13 confirmed the fault: routed and extracted, the span groups read 552 to 604 ps at SS and the column 541 ps, against the partitions' registers at 572 ps, where the placement estimate had them all within 20 ps. FF hold then failed by 17.6 ps on 13 endpoints after the ECO stage. The fix is a second trim on the extracted parasitics in the ECO stage, not yet made.
-     - Stage report after routing (register groups), sign-off's port-register skew and hold at FF, ``hier_skew``.
+     - Open. Run r13 confirmed the fault: routed and extracted, the span groups read 552 to 604 ps at SS and the column 541 ps, against the partitions' registers at 572 ps, where the placement estimate had them all within 20 ps. FF hold then failed by 17.6 ps on 13 endpoints after the ECO stage. The ECO stage trims the branches again on the extracted parasitics, with LVT cells of the same footprint, so the routed wires stay (specification, section 6.1). In run r15 the groups then lay between 558 and 604 ps at SS, and sign-off's port-register skew passed.
+     - Stage report after the ECO stage (register groups), sign-off's port-register skew and hold at FF (run r15), ``hier_skew``.
    * - CR-5
      - In shift mode a chain that passed from a ``clk_apb`` register to a ``clk_core`` register would miss hold by about 420 ps, because the column's ``clk_core`` registers now hang on the full trunk.
      - medium

@@ -855,7 +855,17 @@ extracted register groups read 541 to 604 ps at SS against the partitions'
 572 ps, because the legs of a branch share one gap between M7 straps and
 their coupling differs from leg to leg. The spacing rule on the legs took
 twice their M7 tracks and lowered the share at global routing from 97.5%
-to 95.8% (run r14), so a trim on the extracted parasitics is the open fix.
+to 95.8% (run r14), so it is not used. The ECO stage trims the branches
+again on the extracted parasitics instead. The stages of a branch whose
+registers arrive early take the LVT cell of the same footprint, one at a
+time from the tap back, while that brings their mean arrival at SS nearer
+the target. The target is the partitions' registers, or 20 ps before the
+latest group where that is later, because sign-off holds the port
+registers within 50 ps of their mean and no cell of the same footprint is
+faster. The cells keep their pins, so the routed wires and their
+parasitics stay. In run r15 the trim took 21 stages to LVT and left the
+groups between 558 and 604 ps at SS against the partitions' 572 ps, with
+the top's mean 2 ps before them.
 
 The nets above the leaf level are counted below, with their guide wire
 from the global route of run r13.

@@ -2,9 +2,9 @@
 .. r13_top_clock.rst : top clock rebuilt as branches
 .. ===========================================================================
 
-==========================================
-r13 and r14: slough_eq with branches
-==========================================
+==============================================
+r13 to r15: slough_eq with branches
+==============================================
 
 Run r13 rebuilt the top's clock below the trunk's last nodes by script
 (``flow/slough_eq/clock_branches.tcl`` and ``clock_trim.tcl``,
@@ -148,12 +148,65 @@ M6. The spacing rule on the legs is therefore not kept. The spread of the
 routed branches needs another fix, such as a trim on the extracted
 parasitics or legs that do not share a gap.
 
+Run r15: trim on the extracted layout
+=====================================
+
+Run r15 built the top again from the clock tree stage with the scripts of
+r13 (the same databases up to routing, with the same figures at the clock
+tree and global routing stages) and ran the ECO stage with a second trim
+of the branches on the extracted parasitics (``flow/slough_eq/eco.tcl``).
+Stages of early branches take the LVT cell of the same footprint, so the
+routed wires and their parasitics stay. The target was 20 ps before the
+latest group (``south_0``), which is later than the partitions' registers.
+
+.. code-block:: text
+
+   [INFO FLW-1222] eco: latest register group at 603.5 ps, target 583.5 ps
+   [INFO FLW-1218] eco: column       4 of 4 stages LVT, 1817 registers from 546.7 to 566.8 ps
+   [INFO FLW-1218] eco: south_4      6 of 6 stages LVT, 16 registers from 552.1 to 578.0 ps
+   [INFO FLW-1218] eco: north_6      5 of 6 stages LVT, 12 registers from 563.3 to 585.4 ps
+
+The table compares the ECO stages' databases of r13 and r15, from the
+stage report (register groups at SS) and ``signoff run --only
+timing,parasitics,placement,routing`` (not a sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13
+     - r15
+   * - Register groups at SS, against the partitions' 572 ps
+     - 540 to 604 ps
+     - 558 to 604 ps
+   * - Top's mean against the partitions' registers at SS
+     - -22.0 ps
+     - -2.0 ps
+   * - Port-register skew, clk_core, SS (limit 50 ps)
+     - 54.3 ps, fail
+     - pass
+   * - Setup at SS
+     - +25.9 ps
+     - +17.9 ps
+   * - Hold at FF, functional mode
+     - -0.31 ps, 5 endpoints
+     - met
+   * - Hold at FF, shift mode
+     - -0.65 ps, 6 endpoints
+     - -0.65 ps, 1 endpoint
+   * - Clock check, every corner and mode
+     - 95.0%, 57.7 ps
+     - 95.0%, 57.7 ps
+
+The one endpoint left is the scan link from ``u_update/divide_s[7]`` to
+``u_update/divide_negative`` in shift mode at FF, which the ECO stage does
+not repair while its timing passes are off.
+
 Not done
 ========
 
-The ECO stage ran without its timing passes, so the hold misses of the
-routed base stand. The own checks other than ``clock_check_slough_eq_SS_func``
-(PASS, 95.2%) were not run on this database, and neither was a full
-sign-off. The fixes named by the clock review (doc/design_review.rst,
-CR-1 and CR-4) are open: the spacing rule on the branch legs and a second
-trim on the extracted parasitics, of which run r14 tried the first.
+The ECO stage ran without its timing passes in r13 and r15, so the one
+shift hold miss of r15 stands. Of the own checks only ``clock_check`` ran
+on these databases, and no whole sign-off was run, neither were the
+partition's checks (its databases are those of r06 and r12). Release 1.1,
+a clean-checkout build of one commit, has not been made.

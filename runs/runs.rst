@@ -167,6 +167,26 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - -
      - clock rebuilt as branches; trunk share 95.0%, port-register skew 54.3 ps
+   * - r14
+     - slough_eq
+     - 6c98fc5 and the rule
+     - global route, stopped
+     - +16.2
+     - 0
+     - +11.7
+     - 0
+     - -
+     - spacing rule on the branch legs; projected share 93.8%, not kept
+   * - r15
+     - slough_eq
+     - 8a245d6
+     - ECO stage with the second clock trim, sign-off subset
+     - +17.9
+     - 0
+     - -0.7
+     - 0
+     - -
+     - port-register skew met; one shift hold link at FF misses by 0.65 ps
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -31,13 +31,14 @@ lies on M6 and M7, against the specification's 95%. The RTL is frozen at
 commit d399405 (specification, section 8).
 
 **Since release 1.0 the top's clock below the trunk has been rebuilt as
-branches and taps (commit 6c98fc5, specification section 6.1), and release
-1.1 has not been made.** In development run r13 the top's ECO-stage
-database passes the clock-layer check at every corner and mode (95.0% on
-M6 and M7, worst clock pin 57.7 ps), but its routed branches spread, so
-sign-off's port-register skew (54.3 ps against 50) and FF hold (-0.65 ps
-on 6 shift endpoints) fail there (runs/r13_top_clock.rst). A trim of the
-branches on extracted parasitics is the open fix.
+branches and taps (commits 6c98fc5 and 8a245d6, specification section
+6.1), and release 1.1 has not been made.** In development run r15 the
+top's ECO-stage database passes the clock-layer check at every corner and
+mode (95.0% on M6 and M7, worst clock pin 57.7 ps) and sign-off's clock
+group, port-register skew included. Of sign-off's timing, placement and
+routing groups, only shift-mode hold at FF fails, by 0.65 ps on one scan
+link in the update engine (runs/r13_top_clock.rst). A whole sign-off of
+that database and the own checks other than the clock check were not run.
 
 ## Release 1.0
 
@@ -48,8 +49,8 @@ branches on extracted parasitics is the open fix.
 | slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
 | Own checks | 21 of 27 pass; the top's trunk-layer share fails at every corner and mode |
 | Hand-off | `make handoff` on the r12 build (section below) |
-| Open | trunk-layer share at the top (signoff/pending; met in development run r13, which misses port-register skew and FF hold); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
-| Later commits | 6c98fc5 rebuilds the top's clock below the trunk (run r13, development checkout, not a release). 143f484 tightens the bench (the figure pass must take the specified 24,655 cycles), which catches one more mutant; its bench and mutant runs were made in a development checkout, not in r12. 6661ab4 makes the partition's clock tree stage source the shared clock-net split; the partition rebuilt from its clock tree stage in a development checkout gave the same databases and views as r12, bit for bit |
+| Open | trunk-layer share at the top (signoff/pending; met in development run r15, which misses shift hold at FF by 0.65 ps); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
+| Later commits | 6c98fc5 and 8a245d6 rebuild the top's clock below the trunk (runs r13 to r15, development checkout, not a release). 143f484 tightens the bench (the figure pass must take the specified 24,655 cycles), which catches one more mutant; its bench and mutant runs were made in a development checkout, not in r12. 6661ab4 makes the partition's clock tree stage source the shared clock-net split; the partition rebuilt from its clock tree stage in a development checkout gave the same databases and views as r12, bit for bit |
 
 The r12 databases are bit for bit those of runs r06 (partition) and r11
 (top), so the earlier records of those runs describe them too. No row in
@@ -80,8 +81,8 @@ release build of commit 1da8bb9 (runs/r12_release.rst).
 | Skew through the hierarchy | at most 100 ps | 48.9 ps worst path at SS (own check, extracted) | 1da8bb9, r12 | met |
 | Port registers within 50 ps of their mean | sign-off clocks | 16.5 ps (clk_core, SS) | 1da8bb9, r12 | met |
 | Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 331 to 351 ps to the pins, 236 ps mean and 261 ps worst inside | 1da8bb9, r12 own check | met |
-| Clock trunks on trunk layers | at least 95% | eq_part 96.8% on M5 and M6; top 71.1% on M6 and M7 (r12), 95.0% (r13) | 1da8bb9, r12; 6c98fc5, r13 own check | open at the top until a release run passes |
-| Port registers within 50 ps of their mean, new clock | sign-off clocks | 54.3 ps (clk_core, SS) | 6c98fc5, r13 sign-off subset | missed in r13 |
+| Clock trunks on trunk layers | at least 95% | eq_part 96.8% on M5 and M6; top 71.1% on M6 and M7 (r12), 95.0% (r15) | 1da8bb9, r12; 8a245d6, r15 own check | open at the top until a release run passes |
+| Top with the new clock: sign-off timing, clocks, placement, routing | pass | all pass but shift hold at FF, -0.65 ps on one endpoint | 8a245d6, r15 sign-off subset | open |
 | SLVT share | at most 35% of cells | eq_part 16.9%, top 19.6% | 1da8bb9, r12 own check | met |
 | Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 46,138 placed | 1da8bb9, r12 | within ceiling |
 | Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 26,186 placed | 1da8bb9, r12 | within ceiling (sign-off size) |
