@@ -728,8 +728,7 @@ M7 at the top), and every clock pin sees at most 60 ps of slew.
 --------------------------------
 
 Every level of the top's clock is built by the flow's own scripts, and the
-tree builder does not run at the top. The
-clock port lies on the west edge at the height of the north strip. Because
+tree builder does not run at the top. The clock port lies on the west edge at the height of the north strip. Because
 every partition pin must see the same trunk delay and ``u_part7``'s pin lies
 835 um from the port, every pin gets exactly 834.7 um of trunk wire. A spine
 runs along the north strip to the centre of the die, above the channel
@@ -763,7 +762,7 @@ in the north strip, and every segment runs on M6, with M7 drops.
      - one buffer a side, 106.2 um to a last node
    * - Last nodes (4)
      - above channels 0, 2, 4 and 6
-     - two partition pins 53.1 um away, and the taps
+     - two partition pins 53.1 um away, and the heads of the span's branches
 
 The segment length follows from the slew. At SS with the derates, a BUFx24
 stage costs about 30 ps and 116 um of M6 adds about 20 ps, with under 35 ps
