@@ -65,7 +65,7 @@ set target [expr {[tcl::mathop::+ {*}$part_times] / 8.0}]
 utl::info FLW 1152 [format "clock_trim: partition registers at %.1f ps, insertion %.1f ps from the view" $target $inside]
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 
 proc mean_arrival {pins} {
