@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==============================================
-r13 to r15: slough_eq with branches
+r13 to r16: slough_eq with branches
 ==============================================
 
 Run r13 rebuilt the top's clock below the trunk's last nodes by script
@@ -202,11 +202,30 @@ The one endpoint left is the scan link from ``u_update/divide_s[7]`` to
 ``u_update/divide_negative`` in shift mode at FF, which the ECO stage does
 not repair while its timing passes are off.
 
+Run r16: ECO stage with its timing passes
+=========================================
+
+Run r16 repeated r15's ECO stage on the same base with its timing passes
+on (``EQ_ECO_TIMING=1``), in a scratch work folder. Detailed routing ended
+with no violation, and setup at SS rose to +32.4 ps, but sign-off's subset
+read worse hold at FF than r15.
+
+.. code-block:: text
+
+   FAIL  slack        31 of 33 items passed
+         fail hold/func/FF: -0.008549 ns (at least 0), u_regs/ind_wait$_SDFFE_PP0P_/QN to u_regs/apb_ready$_SDFF_PN0_/D; 7 of 4101 endpoints miss
+         fail hold/shift/FF: -0.000589 ns (at least 0), u_update/divide_s[7]$_DFFE_PP_/QN to u_update/divide_negative$_DFFE_PP_/SI; 1 of 6970 endpoints miss
+   PASS  clocks       16 of 16 items passed
+
+The passes judge the edited nets from the global route, as the stage's
+comments warn, and left new misses on ``clk_apb`` paths of the register
+file. They stay off.
+
 Not done
 ========
 
-The ECO stage ran without its timing passes in r13 and r15, so the one
-shift hold miss of r15 stands. Of the own checks only ``clock_check`` ran
+The one shift hold miss of r15 stands: the ECO stage's timing passes did
+not mend it and added others (r16). Of the own checks only ``clock_check`` ran
 on these databases, and no whole sign-off was run, neither were the
 partition's checks (its databases are those of r06 and r12). Release 1.1,
 a clean-checkout build of one commit, has not been made.

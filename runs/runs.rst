@@ -187,6 +187,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - -
      - port-register skew met; one shift hold link at FF misses by 0.65 ps
+   * - r16
+     - slough_eq
+     - 8a245d6, EQ_ECO_TIMING=1
+     - ECO stage with its timing passes, sign-off subset
+     - +32.4
+     - 0
+     - -8.5
+     - 0
+     - -
+     - timing passes left seven new FF hold misses on clk_apb paths; not kept
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
