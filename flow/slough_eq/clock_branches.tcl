@@ -38,7 +38,6 @@ if {$stages < 2 || $stages % 2} {
 set part_y  $::env(EQ_PART_Y)
 set mid_y   [expr {($part_y + $part_top) / 2.0}]
 set north_y $tap_y
-set core_x0 [expr {[$core xMin] / double($dbu)}]
 
 # ---------------------------------------------------------------------------
 # Procedures
@@ -262,8 +261,7 @@ proc hang_tree {name net loads limit fanout master} {
 # A clock gate with more registers than a tap drives a tree of its own,
 # and stands at the centre of the tree's first level.
 proc hang_gate {gate limit fanout master} {
-    set net [$gate findITerm GCLK] 
-    set net [$net getNet]
+    set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} {
         return 0
     }

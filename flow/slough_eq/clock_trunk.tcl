@@ -2,11 +2,10 @@
 # clock_trunk.tcl : clk_core trunk along the north strip
 # ===========================================================================
 
-# Every partition clock
-# pin lies 834.7 um of trunk wire from the root buffer at the west port:
-# a spine of four 115.8 um segments to the centre of the strip, then a
-# binary tree over the channel centres, whose last nodes drive two
-# partition pins 53.1 um to either side. A stage of BUFx24 costs about
+# Every partition clock pin lies 834.7 um of trunk wire from the root
+# buffer at the west port: a spine of four 115.8 um segments to the centre
+# of the strip, then a binary tree over the channel centres, whose last
+# nodes drive two partition pins 53.1 um to either side. A stage of BUFx24 costs about
 # 30 ps at SS, so segments are as long as the slew allows (under 35 ps at
 # the far end of 116 um of M6).
 
@@ -59,23 +58,14 @@ set tap_y   [expr {$part_top + 1.0}]
 set south_y [expr {[$core yMin] / double($dbu) + 0.5}]
 
 # ---------------------------------------------------------------------------
-# Root net and its sinks
+# Root net
 # ---------------------------------------------------------------------------
 
 set root_net [$block findNet clk_core_root]
 if {$root_net eq "NULL"} {
     utl::error FLW 1162 "clock_trunk: no clk_core_root net; cts_before.tcl buffers the port first"
 }
-set root_driver ""
-set sinks {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set root_driver [$iterm getInst]
-    } else {
-        lappend sinks $iterm
-    }
-}
-if {$root_driver eq ""} {
+if {[$root_net getFirstOutput] eq "NULL"} {
     utl::error FLW 1163 "clock_trunk: clk_core_root has no driver"
 }
 
