@@ -37,8 +37,10 @@ top's ECO-stage database passes the clock-layer check at every corner and
 mode (95.0% on M6 and M7, worst clock pin 57.7 ps) and sign-off's clock
 group, port-register skew included. Of sign-off's timing, placement and
 routing groups, only shift-mode hold at FF fails, by 0.65 ps on one scan
-link in the update engine (runs/r13_top_clock.rst). A whole sign-off of
-that database and the own checks other than the clock check were not run.
+link in the update engine (runs/r13_top_clock.rst). The ECO stage's own
+timing passes did not mend it and left seven new FF hold misses (run r16),
+so they stay off. A whole sign-off of that database and the own checks
+other than the clock check were not run.
 
 ## Release 1.0
 
