@@ -866,6 +866,18 @@ parasitics stay. In run r15 the trim took 21 stages to LVT and left the
 groups between 558 and 604 ps at SS against the partitions' 572 ps, with
 the top's mean 2 ps before them.
 
+The ECO stage keeps the cells of the registers and clock gates. A resized
+register moves its clock pin, and its tap's net is routed again: in run r15
+the slew repair resized 157 registers, and the new route of one tap hung a
+register 18.8 ps after the tap, with a clock-pin slew of 57.7 ps and a hold
+miss of 0.65 ps at FF on its scan input. The repair buffers their output
+nets instead. The ECO stage then times the trimmed layout at FF alone, in
+shift, and every scan input with less than 5 ps of hold slack gets a hold
+cell ahead of it, which no functional path passes, since the chain links
+get their hold repair at the clock tree stage on the placement estimate.
+In run r17 that took two links (1.1 and 4.2 ps), and sign-off's subset
+read hold +4.0 ps at FF and setup +16.4 ps at SS.
+
 The nets above the leaf level are counted below, with their guide wire
 from the global route of run r13.
 

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==============================================
-r13 to r16: slough_eq with branches
+r13 to r17: slough_eq with branches
 ==============================================
 
 Run r13 rebuilt the top's clock below the trunk's last nodes by script
@@ -220,6 +220,74 @@ read worse hold at FF than r15.
 The passes judge the edited nets from the global route, as the stage's
 comments warn, and left new misses on ``clk_apb`` paths of the register
 file. They stay off.
+
+Run r17: registers keep their cells, scan links at FF
+=====================================================
+
+The hold miss of r15 came from the ECO stage itself. Its slew repair
+resized 157 registers, each of which moved its clock pin, so their taps'
+nets were routed again. The new route of one tap, with 38 loads, reached
+``u_update/divide_negative`` last, through about 35 wire segments of the
+extracted SPEF: 18.8 ps of wire after the tap, a clock-pin slew of 57.7 ps at SS (the
+worst of r13 and r15) and the shift link into its scan input 0.65 ps short
+of hold at FF. On the base database, trimmed, the same link had more than
+5 ps.
+
+Run r17 repeated the ECO stage on the base of r15 with two changes
+(``flow/slough_eq/eco.tcl``): the register and clock gate cells are barred
+while the slew repair runs, so that it buffers their output nets instead
+of resizing them (held with ``set_dont_touch``, a register stopped the
+buffering of the net that drives it, RSZ-3006, in a first attempt); and
+``flow/slough_eq/link_hold.tcl`` times the trimmed layout at FF alone, in
+shift, as sign-off does, and hangs a hold cell ahead of each scan input
+with less than 5 ps of hold slack. The FF stage report of r15 read the
+same three worst links as sign-off, to 0.1 ps.
+
+.. code-block:: text
+
+   [INFO FLW-1232] link_hold: worst hold 1.10 ps in shift at FF, 2 scan inputs under 5 ps
+   [INFO FLW-1234] eco: 2 hold cells on scan inputs under 5 ps at FF
+   [INFO FLW-1236] eco: 3035 registers and clock gates kept their masters
+   [INFO FLW-1207] eco: 562 cells added, 78 resized, 0 removed, 1041 nets changed, 1147 nets to route
+
+The table compares the ECO stages' databases of r15 and r17, from
+``signoff run --only timing,parasitics,placement,routing,clocks,electrical``
+(not a sign-off) and ``clock_check`` at every corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r17
+   * - Cells added, resized by the ECO stage
+     - 253, 235
+     - 562, 78
+   * - Setup at SS
+     - +17.9 ps
+     - +16.4 ps
+   * - Hold at FF, worst mode
+     - -0.65 ps (shift, 1 endpoint)
+     - +4.0 ps (shift)
+   * - Port registers from their mean, clk_core
+     - under 50 ps
+     - 36.8 ps
+   * - Clock-pin slew, worst (clock_check)
+     - 57.7 ps
+     - 52.8 ps (SS)
+   * - Wire above the leaf level on M6 and M7 (clock_check)
+     - 95.0%
+     - 95.0% (95.03% by the same walk)
+
+The share has no margin. The base database reads 95.24%; the ECO stage's
+detailed routing takes the pin access of the 11 strip trunk nets from
+about 0.3 to about 1.7 um of M4 each, with no new cell beside their
+buffers, which costs 0.2%. Of the 334 um below M6, 57 um are the south
+leg of channel 4's fork, which global routing put on M7 and detailed
+routing on M5: the leg shares its gap between M7 straps with the six
+south stages, and its track beside the VDD strap stays empty. About
+160 um are nets of the west column's trees that global routing's overflow
+rounds put on M4 and M5.
 
 Not done
 ========

@@ -11,18 +11,8 @@
 # its own at SS, as sign-off times the hierarchy skew, and writes the
 # chosen cells to EQ_TRIM_OUT for the clock tree stage.
 
-set ::env(SIGNOFF_ROLE) slow
-set lib_dir $::env(LIB_DIR)
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            utl::error FLW 1159 "clock_trim: [llength $found] $family $vt SS libraries in $lib_dir"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-read_liberty $::env(EQ_TIMING_VIEWS)/eq_part_SS.lib
+source [file join [file dirname [info script]] corner_session.tcl]
+read_corner_libraries SS clock_trim
 read_db $::env(EQ_TRIM_DB)
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)

@@ -33,16 +33,21 @@ EQ_ECO_TIMING ?= 0
 # side of the mean, less the spread within a group.
 EQ_ECO_CLOCK_SPREAD ?= 20
 
+# Scan inputs with less hold slack than this at FF in shift, timed on the
+# trimmed layout, get a hold cell (link_hold.tcl).
+EQ_ECO_LINK_MARGIN ?= 5
+
 eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) EQ_ECO_TIMING=$(EQ_ECO_TIMING) \
-	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD)
+	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD) EQ_ECO_LINK_MARGIN=$(EQ_ECO_LINK_MARGIN)
 
 # Each ORFS call of the stage stops after four hours, so that a hung
 # router fails the stage. timeout signals its whole process group.
 eco_limit = timeout 14400 bash -c "$(call eco_orfs) $(1)"
 
 ECO_SCRIPTS := flow/slough_eq/eco.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/eco.mk flow/slough_eq/grt_before.tcl \
-               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/clock_groups.tcl
+               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/clock_groups.tcl \
+               flow/slough_eq/link_hold.tcl flow/slough_eq/corner_session.tcl
 
 .PHONY: slough_eq-eco
 slough_eq-eco: $(ECO_STAMPS)/eco.done
@@ -52,7 +57,7 @@ slough_eq-eco: $(ECO_STAMPS)/eco.done
 # ---------------------------------------------------------------------------
 
 $(ECO_STAMPS)/eco.hash: $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.hash) FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_TIMING))
+	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_TIMING) $(EQ_ECO_CLOCK_SPREAD) $(EQ_ECO_LINK_MARGIN))
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.done)
 	rm -rf $(ECO_VARIANT)

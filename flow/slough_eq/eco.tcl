@@ -588,6 +588,27 @@ read_func
 report_figures "func after the clock trim, extracted"
 
 # ---------------------------------------------------------------------------
+# Scan links at FF
+# ---------------------------------------------------------------------------
+
+# link_hold.tcl, whose header gives the reason, times the trimmed layout at
+# FF in a session of its own, since this session's fast corner carries the
+# slow corner's late derate. Each scan input that it names gets a hold cell
+# with the other edits below.
+set link_db  $::env(RESULTS_DIR)/6_0_trimmed.odb
+set link_out $::env(RESULTS_DIR)/6_0_links.txt
+write_db $link_db
+file delete $link_out
+exec env EQ_LINK_DB=$link_db EQ_LINK_OUT=$link_out openroad -no_init -no_splash -exit -threads 1 \
+    [file join [file dirname [info script]] link_hold.tcl] >@ stdout 2>@ stderr
+if {![file exists $link_out]} {
+    utl::error FLW 1233 "eco: the scan-link session wrote no $link_out"
+}
+set handle [open $link_out]
+set short_links [split [string trim [read $handle]] \n]
+close $handle
+
+# ---------------------------------------------------------------------------
 # Incremental routing
 # ---------------------------------------------------------------------------
 
@@ -650,6 +671,32 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------------
+# Scan links
+# ---------------------------------------------------------------------------
+
+# insert_buffer -location crashes in the placer's search for a legal site
+# until the placer has read the rows, which check_placement does.
+check_placement
+
+# Each scan input that link_hold.tcl named gets a hold cell beside it,
+# which drives that input alone. A scan input is timed in shift alone, so
+# the cell costs no functional path.
+set link_cell [lindex $::env(EQ_HOLD_CELLS) 0]
+unset_dont_use $link_cell
+set link_cells 0
+foreach line $short_links {
+    set pin [get_pins [lindex $line 0]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $link_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_link -net_name eco_link_net
+    incr link_cells
+}
+set_dont_use $link_cell
+utl::info FLW 1234 "eco: $link_cells hold cells on scan inputs under $::env(EQ_ECO_LINK_MARGIN) ps at FF"
+
+# ---------------------------------------------------------------------------
 # Data slew
 # ---------------------------------------------------------------------------
 
@@ -665,9 +712,6 @@ set data_target    [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
 set data_buffer    BUFx12f_ASAP7_75t_SL
 set route_split_um 40.0
 
-# insert_buffer -location crashes in the placer's search for a legal site
-# until the placer has read the rows, which check_placement does.
-check_placement
 
 set data_buffers 0
 set seen [dict create]
@@ -692,7 +736,34 @@ foreach inst [$block getInsts] {
         dict set hold_masters [$inst getName] [$inst getMaster]
     }
 }
+
+# Registers and clock gates keep their masters. A resized register moves
+# its clock pin, and its tap's net is routed again: in run r15 the new
+# route of one tap put a register 18.8 ps after the tap, with a clock pin
+# slew of 57.7 ps and a hold miss of 0.65 ps at FF on its scan input. The
+# register and clock gate cells are barred for this repair, so that the
+# resizer buffers their output nets instead. Held with set_dont_touch, a
+# register stops the buffering of the net that drives it (RSZ-3006).
+set clock_sinks [concat [all_registers -cells] [get_cells -quiet -filter "ref_name =~ ICG*"]]
+set sink_masters [dict create]
+foreach cell $clock_sinks {
+    dict set sink_masters [get_full_name $cell] [get_property $cell ref_name]
+}
+set sink_cells {SDFH* DFF* DHL* DLL* ICG*}
+set_dont_use $sink_cells
 repair_design -slew_margin $slew_margin -verbose
+unset_dont_use $sink_cells
+set_dont_use $::env(DONT_USE_CELLS)
+set resized_sinks 0
+dict for {name master} $sink_masters {
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+        incr resized_sinks
+    }
+}
+if {$resized_sinks > 0} {
+    utl::error FLW 1235 "eco: the slew repair resized $resized_sinks registers or clock gates"
+}
+utl::info FLW 1236 "eco: [dict size $sink_masters] registers and clock gates kept their masters"
 set restored 0
 dict for {name master} $hold_masters {
     set inst [$block findInst $name]

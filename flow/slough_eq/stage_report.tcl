@@ -10,31 +10,12 @@ set db_name $::env(EQ_REPORT_DB)
 set views   $::env(EQ_TIMING_VIEWS)
 set limit   60.0
 
-switch -- $corner {
-    SS      { set ::env(SIGNOFF_ROLE) slow }
-    FF      { set ::env(SIGNOFF_ROLE) fast }
-    default { utl::error FLW 1120 "stage_report: unknown corner '$corner'" }
-}
-
 # ---------------------------------------------------------------------------
 # Libraries, database and parasitics
 # ---------------------------------------------------------------------------
 
-set lib_dir $::env(LIB_DIR)
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            utl::error FLW 1121 "stage_report: [llength $found] $family $vt $corner libraries in $lib_dir"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-set view_file $views/eq_part_$corner.lib
-if {![file exists $view_file]} {
-    utl::error FLW 1122 "stage_report: no partition view $view_file"
-}
-read_liberty $view_file
+source [file join [file dirname [info script]] corner_session.tcl]
+set view_file [read_corner_libraries $corner stage_report]
 
 set db_file $::env(RESULTS_DIR)/$db_name
 if {![file exists $db_file]} {
