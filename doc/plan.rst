@@ -1007,39 +1007,50 @@ the freeze gave each APB register field a clock gate for each byte lane
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is listed here with it.
 
-9. Release 1.0
-==============
+9. Releases
+===========
 
-Release 1.0 is commit 1da8bb9, built from a clean checkout in one ``make
-signoff`` (run r12). Its databases are the same, bit for bit, as those of
-runs r06 and r11, so the figures of sections 6 and 7 hold for it. The table
-below gives its sign-off results at the specified corners and modes.
+Release 1.1 is commit 861dd14, built from a clean checkout in one ``make
+signoff`` (run r18), with the top's clock below the trunk built as in
+section 6.1. Its databases are the same, bit for bit, as those of the
+partition's run r06 and of the top's development runs r15 (base) and r17
+(ECO stage). Both levels are signed off, and every own check passes. The
+table gives its sign-off results at the specified corners and modes, and
+those of release 1.0 (commit 1da8bb9, run r12) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Result
-     - eq_part
-     - slough_eq
+     - eq_part, both releases
+     - slough_eq, release 1.1
+     - slough_eq, release 1.0
    * - Sign-off verdict, also with the release bars
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
    * - Worst setup slack
      - +12.6 ps (func, SS)
+     - +16.4 ps (func, SS)
      - +0.6 ps (func, SS)
    * - Worst hold slack
      - +16.9 ps (FF)
+     - +4.0 ps (shift, FF)
      - +5.0 ps (shift, FF)
    * - Static IR drop, worst rail
      - 0.64%
      - 0.97%
+     - 0.97%
    * - Clock wire above the leaf level on the trunk layers
      - 96.8%
+     - 95.0%, against 95%
      - 71.1%, against 95%
    * - Placed standard cells
      - 46,138
+     - 25,210
      - 26,186
 
-The top's trunk-layer figure is the one result that misses the
-specification, so the block as a whole is not signed off. Its cause and
-the attempts are kept with the open items of the sign-off configuration.
+In release 1.0 the top's trunk-layer figure missed the specification, so
+the block as a whole was not signed off. Release 1.1 meets it with no
+margin; the causes of the wire left below M6 are given in the run record
+of r17.

@@ -292,8 +292,10 @@ rounds put on M4 and M5.
 Not done
 ========
 
-The one shift hold miss of r15 stands: the ECO stage's timing passes did
-not mend it and added others (r16). Of the own checks only ``clock_check`` ran
-on these databases, and no whole sign-off was run, neither were the
-partition's checks (its databases are those of r06 and r12). Release 1.1,
-a clean-checkout build of one commit, has not been made.
+Run r17 was made in the development checkout on r15's base. Its whole
+top sign-off with ``--record`` passed 28 checks and failed ``levels``,
+because a run of the partition was writing its folder at the time; power
+and levels were run again once that run stood (both pass, 421.46 mW). The
+clean-checkout build of its commit is run r18, release 1.1
+(runs/r18_release.rst), whose databases are those of r15's base and r17.
+The share of 95.0% has no margin, for the causes given under run r17.

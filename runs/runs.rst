@@ -199,7 +199,7 @@ core. A dash means the stage that gives the figure was not reached.
      - timing passes left seven new FF hold misses on clk_apb paths; not kept
    * - r17
      - slough_eq
-     - this row's commit, on r15's base
+     - 861dd14, on r15's base
      - ECO stage with registers kept and scan links at FF, sign-off subset, own checks
      - +16.4
      - 0
@@ -207,6 +207,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - trunk share 95.0% (95.03%), worst clock pin 52.8 ps, all 27 own checks pass
+   * - r18
+     - both
+     - 861dd14
+     - clean checkout, ``make signoff``, hand-off, release runs
+     - +16.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - release 1.1; all 27 own checks pass; databases the same as r06, r15 and r17
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -11,36 +11,39 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (development run r13, commit 6c98fc5): the eight
+*slough_eq routed (release 1.1, run r18, commit 861dd14; pixel for pixel
+the picture of development run r13): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
 runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
 and the routed partition in runs/eq_part_final.png.*
 
-**Status: release 1.0 is commit 1da8bb9, built in run r12. Both levels end
-SIGNOFF PASS, and the design is not signed off as a whole, because one own
-check fails.** One `make signoff` of that commit in a fresh clone with an
-empty `build/` rebuilt both levels to GDS, the top's ECO stage included, and
+**Status: release 1.1 is commit 861dd14, built in run r18. Both levels end
+SIGNOFF PASS and all 27 own checks pass, so the design is signed off as a
+whole.** One `make signoff` of that commit in a fresh clone with an empty
+`build/` rebuilt both levels to GDS, the top's ECO stage included, and
 ended `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS slough_eq: 30
 passed`. `signoff run --release` of both levels on the same build passed
-too, and `make handoff` wrote the integration views. Of the project's own
-checks, 21 of 27 pass. The six that fail are the top's clock-layer check at
-each corner and mode: 71.1% of the top's clock wire above the leaf level
-lies on M6 and M7, against the specification's 95%. The RTL is frozen at
-commit d399405 (specification, section 8).
+too, and `make handoff` wrote the integration views. The top's clock below
+the trunk is built as branches and taps (specification, section 6.1):
+95.0% of its wire above the leaf level lies on M6 and M7, against the
+specification's 95%, with no margin (runs/r13_top_clock.rst, run r17).
+The release runs were started by hand beside the make once their inputs
+stood (runs/r18_release.rst). The RTL is frozen at commit d399405
+(specification, section 8).
 
-**Since release 1.0 the top's clock below the trunk has been rebuilt as
-branches and taps (commits 6c98fc5 and 8a245d6, specification section
-6.1), and release 1.1 has not been made.** In development run r15 the
-top's ECO-stage database passes the clock-layer check at every corner and
-mode (95.0% on M6 and M7, worst clock pin 57.7 ps) and sign-off's clock
-group, port-register skew included. Of sign-off's timing, placement and
-routing groups, only shift-mode hold at FF fails, by 0.65 ps on one scan
-link in the update engine (runs/r13_top_clock.rst). The ECO stage's own
-timing passes did not mend it and left seven new FF hold misses (run r16),
-so they stay off. A whole sign-off of that database and the own checks
-other than the clock check were not run.
+## Release 1.1
+
+| Item | State |
+|---|---|
+| Commit and run | 861dd14, run r18 (runs/r18_release.rst), `make signoff` from a clean checkout |
+| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed`, also with `--release` |
+| slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
+| Own checks | 27 of 27 pass |
+| Hand-off | `make handoff` on the r18 build (section below) |
+| Open | the top's trunk-layer share has no margin (95.0%); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
+| Later commits | run records and this file only |
 
 ## Release 1.0
 
@@ -51,8 +54,8 @@ other than the clock check were not run.
 | slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
 | Own checks | 21 of 27 pass; the top's trunk-layer share fails at every corner and mode |
 | Hand-off | `make handoff` on the r12 build (section below) |
-| Open | trunk-layer share at the top (signoff/pending; met in development run r15, which misses shift hold at FF by 0.65 ps); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
-| Later commits | 6c98fc5 and 8a245d6 rebuild the top's clock below the trunk (runs r13 to r15, development checkout, not a release). 143f484 tightens the bench (the figure pass must take the specified 24,655 cycles), which catches one more mutant; its bench and mutant runs were made in a development checkout, not in r12. 6661ab4 makes the partition's clock tree stage source the shared clock-net split; the partition rebuilt from its clock tree stage in a development checkout gave the same databases and views as r12, bit for bit |
+| Open | trunk-layer share at the top (71.1%; met in release 1.1); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
+| Later commits | 6c98fc5, 8a245d6 and 861dd14 rebuild the top's clock below the trunk and keep it through the ECO stage (runs r13 to r17, release 1.1). 143f484 tightens the bench (the figure pass must take the specified 24,655 cycles), which catches one more mutant; its bench and mutant runs were made in a development checkout, not in r12. 6661ab4 makes the partition's clock tree stage source the shared clock-net split; the partition rebuilt from its clock tree stage in a development checkout gave the same databases and views as r12, bit for bit |
 
 The r12 databases are bit for bit those of runs r06 (partition) and r11
 (top), so the earlier records of those runs describe them too. No row in
@@ -61,43 +64,45 @@ signoff/pending is a fault of the sign-off command.
 ## Targets and measured results
 
 The table gives each target of the specification against the latest
-measurement, with the commit and run that produced it. Run r12 is the
-release build of commit 1da8bb9 (runs/r12_release.rst).
+measurement, with the commit and run that produced it. Run r18 is the
+release build of commit 861dd14 (runs/r18_release.rst); release 1.0's
+figures are in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | 1da8bb9, r12 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | 1da8bb9, r12 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 1da8bb9, r12 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items, 12 runs | 1da8bb9, r12 sign-off | met |
-| Coverage, lines and branches | 90% | passed | 1da8bb9, r12 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; with the bench of 143f484, 28 of 30 and 20 of 20 | 1da8bb9, r12 sign-off; 143f484, `--only mutants` | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 1da8bb9, r12 | met |
-| slough_eq sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 1da8bb9, r12 | met |
-| Setup and hold, eq_part, every mode and corner | met | setup +12.6 ps at SS, hold +16.9 ps at FF | 1da8bb9, r12 | met |
-| Setup and hold, top, every mode and corner | met | setup +0.6 ps at SS, hold +5.0 ps (shift, FF) (sign-off) | 1da8bb9, r12 | met |
-| Flat timing across the hierarchy, every mode and corner | met | SS func setup +0.6 ps, hold +38.2 ps; FF hold +6.5 ps | 1da8bb9, r12 own check | met |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner | 1da8bb9, r12 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.8 ps, top 56.6 ps, both at SS (own check) | 1da8bb9, r12 | met |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.97% (VDD), 1.61% together | 1da8bb9, r12 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 48.9 ps worst path at SS (own check, extracted) | 1da8bb9, r12 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 16.5 ps (clk_core, SS) | 1da8bb9, r12 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 331 to 351 ps to the pins, 236 ps mean and 261 ps worst inside | 1da8bb9, r12 own check | met |
-| Clock trunks on trunk layers | at least 95% | eq_part 96.8% on M5 and M6; top 71.1% on M6 and M7 (r12), 95.0% (r15) | 1da8bb9, r12; 8a245d6, r15 own check | open at the top until a release run passes |
-| Top with the new clock: sign-off timing, clocks, placement, routing | pass | all pass but shift hold at FF, -0.65 ps on one endpoint | 8a245d6, r15 sign-off subset | open |
-| SLVT share | at most 35% of cells | eq_part 16.9%, top 19.6% | 1da8bb9, r12 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 46,138 placed | 1da8bb9, r12 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 26,186 placed | 1da8bb9, r12 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | 1da8bb9, r12 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 1da8bb9, r12 | met |
-| DRC and LVS | clean | both levels passed | 1da8bb9, r12 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 1da8bb9, r12 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | 861dd14, r18 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | 861dd14, r18 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 861dd14, r18 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items | 861dd14, r18 sign-off | met |
+| Coverage, lines and branches | 90% | passed | 861dd14, r18 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 861dd14, r18 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 861dd14, r18 | met |
+| slough_eq sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 861dd14, r18 | met |
+| Setup and hold, eq_part, every mode and corner | met | setup +12.6 ps at SS, hold +16.9 ps at FF | 861dd14, r18 | met |
+| Setup and hold, top, every mode and corner | met | setup +16.4 ps at SS, hold +4.0 ps (shift, FF) (sign-off) | 861dd14, r18 | met |
+| Flat timing across the hierarchy, every mode and corner | met | SS func setup +16.4 ps, hold +35.4 ps; FF hold +6.0 ps (func), +4.0 ps (shift) | 861dd14, r18 own check | met |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner | 861dd14, r18 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.8 ps, top 52.8 ps, both at SS (own check) | 861dd14, r18 | met |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.97%, 1.61% together | 861dd14, r18 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 26.9 ps worst path at SS (own check, extracted) | 861dd14, r18 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 36.8 ps (clk_core) | 861dd14, r18 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 332 to 349 ps to the pins, 235 ps mean and 260 ps worst inside | 861dd14, r18 own check | met |
+| Clock trunks on trunk layers | at least 95% | eq_part 96.8% on M5 and M6; top 95.0% on M6 and M7 (102 nets above the leaf level; 71.1% in release 1.0) | 861dd14, r18 own check | met, the top with no margin |
+| SLVT share | at most 35% of cells | eq_part 16.9%, top 17.9% | 861dd14, r18 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 46,138 placed | 861dd14, r18 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 25,210 placed | 861dd14, r18 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | 861dd14, r18 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 861dd14, r18 | met |
+| DRC and LVS | clean | both levels passed | 861dd14, r18 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 861dd14, r18 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
-Open items with their figures and causes are listed in signoff/pending.
-No row there is a fault of the sign-off command: equiv and rtl pass since
+signoff/pending is empty since release 1.1: its last row, the top's
+trunk-layer share, passed in run r18. What stays open without failing a
+limit is listed in the release table above and in runs/r18_release.rst.
+No item was ever a fault of the sign-off command: equiv and rtl pass since
 the partitions' rewired scan_in pins are held under `[[inserted]]`.
 
 ## Layout of the repository
