@@ -139,7 +139,7 @@ below. Flow runs are named by their record in runs/.
    * - CR-1
      - The branch legs in the channels have no spacing rule. Ten legs run side by side at mid height, and the trim allows 56 ps of estimated slew. Unruled trunk segments beside signal wires read 74 ps routed against under 35 ps estimated in run r10, so a leg trimmed to 56 ps would read over 60 ps routed.
      - high
-     - Open. Routed in run r13 the worst clock pin read 52.9 ps at SS, so the slew holds, but the legs of one branch share a gap of about 20 M7 tracks, and their routed capacitance ranges from about 10 to 20 fF, which spreads the branches' delays. The spacing rule on the legs took twice their M7 tracks and lowered the projected share to 93.8% (run r14), so it is not kept. Legs that do not share a gap, or a trim on the extracted parasitics, remain to be tried.
+     - Open at its cause. Routed in run r13 the worst clock pin read 52.9 ps at SS, so the slew holds, but the legs of one branch share a gap of about 20 M7 tracks, and their routed capacitance ranges from about 10 to 20 fF, which spreads the branches' delays. The spacing rule on the legs took twice their M7 tracks and lowered the projected share to 93.8% (run r14), so it is not kept. The ECO stage now trims the branches on the extracted parasitics (CR-4), which holds the spread within sign-off's limits; the coupling itself stays. In release 1.1 (run r18) the worst clock pin reads 52.8 ps at SS and the port registers lie within 36.8 ps of their mean. Legs that do not share a gap were not tried.
      - ``clock_check`` at every corner and mode on the routed top, stage report after routing (register groups, run r13).
    * - CR-2
      - The column's branch reads as one net of 223 um from the node above channel 0 (103 um of M6 and 120 um of M7), which would reach about 74 ps of wire delay and over 60 ps of slew, and would load the node that drives ``u_part0`` and ``u_part1``.
@@ -154,8 +154,8 @@ below. Flow runs are named by their record in runs/.
    * - CR-4
      - The trim is calibrated on the placement estimate. Routed, the trunk read 18 to 23% under its estimate (run r11). If the branches below the last node shift the same way, the top's registers move against the partitions' fixed view by up to 50 ps at SS, and the target is the mean of all tree paths of the view, not of the partition's port registers.
      - medium
-     - Open. Run r13 confirmed the fault: routed and extracted, the span groups read 552 to 604 ps at SS and the column 541 ps, against the partitions' registers at 572 ps, where the placement estimate had them all within 20 ps. FF hold then failed by 17.6 ps on 13 endpoints after the ECO stage. The ECO stage trims the branches again on the extracted parasitics, with LVT cells of the same footprint, so the routed wires stay (specification, section 6.1). In run r15 the groups then lay between 558 and 604 ps at SS, and sign-off's port-register skew passed.
-     - Stage report after the ECO stage (register groups), sign-off's port-register skew and hold at FF (run r15), ``hier_skew``.
+     - Fixed in the ECO stage. Run r13 confirmed the fault: routed and extracted, the span groups read 552 to 604 ps at SS and the column 541 ps, against the partitions' registers at 572 ps, where the placement estimate had them all within 20 ps. FF hold then failed by 17.6 ps on 13 endpoints after the ECO stage. The ECO stage trims the branches again on the extracted parasitics, with LVT cells of the same footprint, so the routed wires stay (specification, section 6.1). In run r15 the groups then lay between 558 and 604 ps at SS, and sign-off's port-register skew passed. The ECO stage also keeps the registers' cells, so that no tap net is routed again (run r17). In release 1.1 (run r18) the port registers lie within 36.8 ps of their mean, hold at FF reads +4.0 ps, and the worst register pair across the partition ports 26.9 ps.
+     - Stage report after the ECO stage (register groups), sign-off's port-register skew and hold at FF (runs r15, r17, r18), ``hier_skew``.
    * - CR-5
      - In shift mode a chain that passed from a ``clk_apb`` register to a ``clk_core`` register would miss hold by about 420 ps, because the column's ``clk_core`` registers now hang on the full trunk.
      - medium
