@@ -43,7 +43,7 @@ stood (runs/r18_release.rst). The RTL is frozen at commit d399405
 | Own checks | 27 of 27 pass |
 | Hand-off | `make handoff` on the r18 build (section below) |
 | Open | the top's trunk-layer share has no margin (95.0%); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
-| Later commits | run records and this file only |
+| Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file |
 
 ## Release 1.0
 
