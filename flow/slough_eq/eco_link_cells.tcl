@@ -1,0 +1,32 @@
+# ===========================================================================
+# eco_link_cells.tcl : hold cells on the short scan links
+# ===========================================================================
+
+# Sourced by eco.tcl in its order, at global level, so that the passes
+# share the session's variables and procedures.
+
+# ---------------------------------------------------------------------------
+# Scan links
+# ---------------------------------------------------------------------------
+
+# insert_buffer -location crashes in the placer's search for a legal site
+# until the placer has read the rows, which check_placement does.
+check_placement
+
+# Each scan input that link_hold.tcl named gets a hold cell beside it,
+# which drives that input alone. A scan input is timed in shift alone, so
+# the cell costs no functional path.
+set link_cell [lindex $::env(EQ_HOLD_CELLS) 0]
+unset_dont_use $link_cell
+set link_cells 0
+foreach line $short_links {
+    set pin [get_pins [lindex $line 0]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $link_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_link -net_name eco_link_net
+    incr link_cells
+}
+set_dont_use $link_cell
+utl::info FLW 1234 "eco: $link_cells hold cells on scan inputs under $::env(EQ_ECO_LINK_MARGIN) ps at FF"

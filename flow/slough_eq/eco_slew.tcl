@@ -1,0 +1,115 @@
+# ===========================================================================
+# eco_slew.tcl : data and clock slew repair
+# ===========================================================================
+
+# Sourced by eco.tcl in its order, at global level, so that the passes
+# share the session's variables and procedures.
+
+# ---------------------------------------------------------------------------
+# Data slew
+# ---------------------------------------------------------------------------
+
+# The long nets in the strips and channels are routed up to twice their
+# Steiner length, much of it on M2, which the resizer's own Steiner
+# estimate does not show. A net whose worst load is far along its wire gets buffers at
+# equal lengths of that wire. Shorter misses are left to repair_design.
+# The margin is the stage's own, wider than the flow's 20%, because the
+# routed slews in the west column read up to 45% over this session's
+# estimate in the first runs of the stage.
+set slew_margin    35
+set data_target    [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set data_buffer    BUFx12f_ASAP7_75t_SL
+set route_split_um 40.0
+
+
+set data_buffers 0
+set seen [dict create]
+foreach miss [slew_misses $data_target 0] {
+    lassign $miss net iterm slew
+    if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
+        continue
+    }
+    dict set seen $net 1
+    incr data_buffers [split_route $net $iterm $slew $data_target $route_split_um $data_buffer eco_slew]
+}
+utl::info FLW 1205 "eco: $data_buffers buffers on long data nets"
+
+# The resizer swaps a hold cell for a buffer of the same function to mend
+# its slew, and gives up its delay: on r11 that left ten clk_apb hold
+# misses at FF, down to -24.4 ps. Such a cell gets its hold master back.
+# Held with set_dont_touch instead, a hold cell stops the resizer's
+# buffering ahead of it (RSZ-3006).
+set hold_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+        dict set hold_masters [$inst getName] [$inst getMaster]
+    }
+}
+
+# Registers and clock gates keep their masters. A resized register moves
+# its clock pin, and its tap's net is routed again: in run r15 the new
+# route of one tap put a register 18.8 ps after the tap, with a clock pin
+# slew of 57.7 ps and a hold miss of 0.65 ps at FF on its scan input. The
+# register and clock gate cells are barred for this repair, so that the
+# resizer buffers their output nets instead. Held with set_dont_touch, a
+# register stops the buffering of the net that drives it (RSZ-3006).
+set clock_sinks [concat [all_registers -cells] [get_cells -quiet -filter "ref_name =~ ICG*"]]
+set sink_masters [dict create]
+foreach cell $clock_sinks {
+    dict set sink_masters [get_full_name $cell] [get_property $cell ref_name]
+}
+set sink_cells {SDFH* DFF* DHL* DLL* ICG*}
+set_dont_use $sink_cells
+repair_design -slew_margin $slew_margin -verbose
+unset_dont_use $sink_cells
+set_dont_use $::env(DONT_USE_CELLS)
+set resized_sinks 0
+dict for {name master} $sink_masters {
+    if {[get_property [get_cells $name] ref_name] ne $master} {
+        incr resized_sinks
+    }
+}
+if {$resized_sinks > 0} {
+    utl::error FLW 1235 "eco: the slew repair resized $resized_sinks registers or clock gates"
+}
+utl::info FLW 1236 "eco: [dict size $sink_masters] registers and clock gates kept their masters"
+set restored 0
+dict for {name master} $hold_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![string match HB* [[$inst getMaster] getName]]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+utl::info FLW 1217 "eco: $restored hold cells given back their master after the slew repair"
+
+# ---------------------------------------------------------------------------
+# Clock slew
+# ---------------------------------------------------------------------------
+
+# repair_design leaves clock nets alone. Each clock net with a pin over the
+# target gets tree buffers along its wire. The functional SDC is read again
+# afterwards, because its port delays count from the mean arrival.
+set clock_target [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set clock_buffer BUFx24_ASAP7_75t_SL
+
+# The trunk's and branches' nets are left alone: a buffer on one side of
+# the trunk delays that side's partitions and registers alone, and in run
+# r10 one on the west branch put 61 of 138 port registers more than 50 ps
+# from their mean.
+set clock_buffers 0
+set seen [dict create]
+foreach miss [slew_misses $clock_slew_limit 1] {
+    lassign $miss net iterm slew
+    if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
+        continue
+    }
+    dict set seen $net 1
+    if {[regexp {^(clk_core_root|clock_trunk_|clock_branch_|clock_column_)} [$net getName]]} {
+        utl::warn FLW 1213 [format "eco: trunk net %s left at %.1f ps" [$net getName] $slew]
+        continue
+    }
+    incr clock_buffers [split_route $net $iterm $slew $clock_target 0.0 $clock_buffer eco_clkbuf]
+}
+utl::info FLW 1206 "eco: $clock_buffers buffers on clock nets"
+read_func
