@@ -144,7 +144,7 @@ eq_part-final: $(PART_STAMPS)/final.done
 eq_part-views: $(PART_STAMPS)/views.done
 
 $(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/clock_split.tcl,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/clock_split.tcl flow/common/hold_repair.tcl,)
 
 $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
 	$(call orfs,eq_part,backend.mk) clean_cts
@@ -154,7 +154,7 @@ $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
 # Global routing stops here, so that overflow and timing can be judged
 # before the detailed router starts.
 $(PART_STAMPS)/grt.hash: $(PART_STAMPS)/cts.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl flow/eq_part/grt_repair.tcl flow/eq_part/grt_check.tcl,)
 
 $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.hash $(PART_STAMPS)/cts.done
 	$(call orfs,eq_part,backend.mk) clean_route
@@ -251,3 +251,6 @@ signoff:
 	exit $$status
 
 -include scripts/handoff.mk
+
+# Hold delay cells of both routed levels by cause (make hold-census).
+-include scripts/hold_census.mk

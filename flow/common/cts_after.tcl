@@ -195,13 +195,22 @@ set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
-# Setup and hold repair at both corners
+# Setup repair, then hold with the delay cells (hold_repair.tcl)
 # ---------------------------------------------------------------------------
 
-repair_timing_helper
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_timing_helper -setup
+hold_pass
+detailed_placement
+estimate_parasitics -placement
+
+# Setup again on the legal placement with the slow corner's derates: the
+# delay cells cost up to 90 ps each at SS.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+joint_check "the clock tree stage"
 
 # ---------------------------------------------------------------------------
 # Report

@@ -47,16 +47,39 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair margins (ps)
 # ---------------------------------------------------------------------------
 
-# Hold inside the top reads 4 to 6 ps worse than in the partition alone,
-# and routing took 7.3 ps of the 10 ps margin in run r04 (+2.7 ps at FF
-# in sign-off).
-export HOLD_SLACK_MARGIN = 20
+# The last hold pass runs on the global-route estimate. In release 1.1
+# (run r18) the hold slack at FF of the 4,882 end points that the pass
+# left within 40 ps fell by at most 10.5 ps from that estimate to
+# sign-off's extraction, both timed with the fast corner's derates; one
+# fell by more than 10 ps (runs/r19_hold_census.rst). Paths inside the partition share its clock
+# root, so the top's clock reaches launch and capture alike, and the top
+# repairs the paths across the ports on the partition's views.
+export HOLD_SLACK_MARGIN = 12
+
+# Hold passes free the kit's delay cells (hold_repair.tcl). A delay cell on
+# a macro pin or a load over EQ_HOLD_HEAVY_FF fF gets a buffer after it
+# that meets the 90 ps slew limit at SS: BUFx2 reads 38 ps into 5.76 fF.
+export EQ_HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export EQ_HOLD_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export EQ_HOLD_HEAVY_FF    = 3
+export EQ_GRADE_SDC        = $(PROJECT_ROOT)/constraints/common/grade.sdc
+
+# During a hold pass the launch clock is timed with the fast corner's late
+# derate (1.05 for 1.113), which reads SS setup short by 6.3% of the launch
+# clock's own branch, up to about 100 ps at SS: the pass keeps 6 ps of
+# setup slack. The first pass without it left -2.3 ps at SS.
+export EQ_HOLD_SETUP_MARGIN = 6
+
+# Setup margin of the repair rounds at the end of global route
+# (grt_check.tcl), against the legalization after them.
+export EQ_GRT_SETUP_MARGIN = 5
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/clock_routing.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_check.tcl
 
 # Routed data nets read up to 25% slower than their global-route estimate,
 # and no repair follows the detailed router.
