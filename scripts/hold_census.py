@@ -172,8 +172,8 @@ def main():
         ends_by_kind[kind_label(b[1], b[4])].add(b[0])
 
     out = [f"Hold delay cells of {args.level}: {total}, of which {len(bound)} lie on "
-           f"a worst hold path at FF; {total - len(bound)} lie on none (off the worst "
-           f"paths, or on paths that the views end).", ""]
+           f"an end point's worst hold path at FF (fast derates, either mode) and "
+           f"{total - len(bound)} on none.", ""]
     rows = [[k, v, len(ends_by_kind[k]), f"{v / len(ends_by_kind[k]):.1f}"]
             for k, v in by_kind.most_common()]
     out.append(table("By end point (bound to the end point of least slack)",

@@ -14,11 +14,8 @@ set odb_file   $::env(EQ_CHECK_ODB)
 set def_file   [file rootname $odb_file].def
 set spef_file  [file rootname $odb_file].spef
 
-switch -- $corner {
-    SS      { set ::env(SIGNOFF_ROLE) slow }
-    TT      { set ::env(SIGNOFF_ROLE) typical }
-    FF      { set ::env(SIGNOFF_ROLE) fast }
-    default { utl::error FLW 1000 "clock_check: unknown corner '$corner'" }
+if {$corner ni {SS TT FF}} {
+    utl::error FLW 1000 "clock_check: unknown corner '$corner'"
 }
 set sdc_file  [expr {[info exists ::env(EQ_CHECK_SDC)] ? $::env(EQ_CHECK_SDC) : "constraints/eq_part.$mode.sdc"}]
 
@@ -32,22 +29,12 @@ foreach path [list $odb_file $def_file $spef_file $sdc_file] {
 # Design at this corner
 # ---------------------------------------------------------------------------
 
-set lib_dir $::env(LIB_DIR)
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            utl::error FLW 1002 "clock_check: [llength $found] $family $vt $corner libraries in $lib_dir"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+set libraries [macro_libraries]
 if {[info exists ::env(EQ_CHECK_VIEWS)]} {
-    read_liberty $::env(EQ_CHECK_VIEWS)/eq_part_$corner.lib
+    lappend libraries $::env(EQ_CHECK_VIEWS)/eq_part_$corner.lib
 }
+read_corner_libraries $corner clock_check $libraries
 
 read_db $odb_file
 set block [ord::get_db_block]

@@ -205,8 +205,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup again on the legal placement with the slow corner's derates: the
-# delay cells cost up to 90 ps each at SS.
+# delay cells cost up to 90 ps each at SS. Legalizing and sizing change the
+# delay cells' loads, so their drivers are checked again after it (run
+# r21 left 11 delay cells over 90 ps of slew at SS without this).
 repair_timing_helper -setup
+drive_heavy_loads
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

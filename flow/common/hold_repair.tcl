@@ -17,9 +17,10 @@
 # The delay cells HB1xp67 to HB4xp67 are freed for the pass alone. They are
 # weak drivers: HB4xp67 into one 5 fF SRAM pin reads about 99 ps of slew at
 # SS against the 90 ps limit. Each hold cell whose net carries a macro pin
-# or more than EQ_HOLD_HEAVY_FF fF therefore gets a buffer
-# (EQ_HOLD_DRIVER_CELL) that drives those loads, so that the delay cells
-# stand only ahead of it.
+# or more than EQ_HOLD_HEAVY_FF fF, or whose output slew exceeds the limit
+# EQ_HOLD_SLEW_LIMIT less the flow's SLEW_MARGIN percent, therefore gets a
+# buffer (EQ_HOLD_DRIVER_CELL) that drives those loads, so that the delay
+# cells stand only ahead of it.
 
 proc grade_late_derate {role} {
     # grade.sdc is read in an interpreter of its own, with the role set and
@@ -68,6 +69,7 @@ proc drive_heavy_loads {} {
     set dbu    [expr {double([$block getDbUnitsPerMicron])}]
     set scene  [sta::cmd_scene]
     set limit  [expr {$::env(EQ_HOLD_HEAVY_FF) * 1e-15}]
+    set slew_target [expr {$::env(EQ_HOLD_SLEW_LIMIT) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
     set delay_masters $::env(EQ_HOLD_CELLS)
     set driver $::env(EQ_HOLD_DRIVER_CELL)
     set added  0
@@ -88,8 +90,9 @@ proc drive_heavy_loads {} {
                 lassign [$iterm getAvgXY] found macro_x macro_y
             }
         }
-        set cap [[sta::find_net [$output getName]] capacitance $scene max]
-        if {$macro_x eq "" && $cap <= $limit} {
+        set cap  [[sta::find_net [$output getName]] capacitance $scene max]
+        set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
+        if {$macro_x eq "" && $cap <= $limit && $slew <= $slew_target} {
             continue
         }
         set pins {}
@@ -109,7 +112,8 @@ proc drive_heavy_loads {} {
             -buffer_name hold_drive -net_name hold_drive_net
         incr added
     }
-    utl::info FLW 1601 "hold_repair: $added buffers after delay cells on macro pins or loads over $::env(EQ_HOLD_HEAVY_FF) fF"
+    utl::info FLW 1601 [format "hold_repair: %d buffers after delay cells on macro pins, loads over %s fF or output slew over %.1f ps" \
+        $added $::env(EQ_HOLD_HEAVY_FF) $slew_target]
     return $added
 }
 
@@ -150,8 +154,28 @@ proc joint_figures {} {
     return [list $setup $hold $setup_fails $hold_fails]
 }
 
-proc joint_check {stage} {
+# Slew: every pin over its limit at either corner, and the delay cells'
+# outputs over the data limit (DR-18 of the design review). The stage
+# fails on a delay cell over the limit, and with all_slews on any pin.
+proc joint_check {stage {all_slews 0}} {
     lassign [joint_figures] setup hold setup_fails hold_fails
+    set slew_fails [sta::max_slew_violation_count]
+    set limit [expr {$::env(EQ_HOLD_SLEW_LIMIT)}]
+    set delay_fails 0
+    set delay_worst 0.0
+    set delay_at ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::env(EQ_HOLD_CELLS)} {
+            set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
+            if {$slew > $delay_worst} {
+                set delay_worst $slew
+                set delay_at [$inst getName]
+            }
+            if {$slew > $limit} {
+                incr delay_fails
+            }
+        }
+    }
     set hold_cells 0
     set drivers 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -163,12 +187,17 @@ proc joint_check {stage} {
     }
     utl::info FLW 1602 [format "joint check at %s: setup %.1f ps (%d misses), hold %.1f ps with the fast clock derate (%d misses), %d hold cells and %d drivers" \
         $stage $setup $setup_fails $hold $hold_fails $hold_cells $drivers]
+    utl::info FLW 1605 [format "joint check at %s: %d pins over their slew limit, delay cells' worst output slew %.1f ps at %s (%d over %s ps)" \
+        $stage $slew_fails $delay_worst $delay_at $delay_fails $limit]
+    if {$delay_at ne ""} {
+        report_net -digits 1 [get_full_name [get_nets -of_objects [sta::find_pin $delay_at/Y]]]
+    }
     foreach side {max min} role {slow fast} {
         hold_clock_derate $role
         report_checks -path_delay $side -format end -group_path_count 3 -digits 1
     }
     hold_clock_derate slow
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < 0 || $delay_fails > 0 || ($all_slews && $slew_fails > 0)} {
         utl::error FLW 1603 "hold_repair: joint check at $stage failed"
     }
 }

@@ -63,6 +63,7 @@ export EQ_HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASA
 export EQ_HOLD_DRIVER_CELL = BUFx2_ASAP7_75t_L
 export EQ_HOLD_HEAVY_FF    = 3
 export EQ_GRADE_SDC        = $(PROJECT_ROOT)/constraints/common/grade.sdc
+export EQ_HOLD_SLEW_LIMIT  = 90
 
 # During a hold pass the launch clock is timed with the fast corner's late
 # derate (1.05 for 1.113), which reads SS setup short by 6.3% of the launch

@@ -6,11 +6,8 @@ set corner   $::env(EQ_VIEW_CORNER)
 set out_dir  $::env(EQ_VIEW_DIR)
 set odb_file $::env(EQ_VIEW_ODB)
 
-switch -- $corner {
-    SS      { set ::env(SIGNOFF_ROLE) slow }
-    TT      { set ::env(SIGNOFF_ROLE) typical }
-    FF      { set ::env(SIGNOFF_ROLE) fast }
-    default { utl::error FLW 990 "views: unknown corner '$corner'" }
+if {$corner ni {SS TT FF}} {
+    utl::error FLW 990 "views: unknown corner '$corner'"
 }
 
 # ---------------------------------------------------------------------------
@@ -19,23 +16,8 @@ switch -- $corner {
 
 # With a second corner loaded, write_timing_model gives every view the slow
 # clock-to-output.
-set lib_dir $::env(LIB_DIR)
-set libs {}
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            utl::error FLW 991 "views: [llength $found] $family $vt $corner libraries in $lib_dir"
-        }
-        lappend libs {*}$found
-    }
-}
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46} {
-    lappend libs $lib_dir/$macro.lib
-}
-foreach lib $libs {
-    read_liberty $lib
-}
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
+read_corner_libraries $corner views [macro_libraries]
 
 # ---------------------------------------------------------------------------
 # Routed partition

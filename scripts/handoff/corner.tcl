@@ -15,11 +15,8 @@ set level    $::env(EQ_HANDOFF_LEVEL)
 set corner   $::env(EQ_HANDOFF_CORNER)
 set odb_file $::env(EQ_HANDOFF_ODB)
 
-switch -- $corner {
-    SS      { set ::env(SIGNOFF_ROLE) slow }
-    TT      { set ::env(SIGNOFF_ROLE) typical }
-    FF      { set ::env(SIGNOFF_ROLE) fast }
-    default { utl::error FLW 1401 "$session: unknown corner '$corner'" }
+if {$corner ni {SS TT FF}} {
+    utl::error FLW 1401 "$session: unknown corner '$corner'"
 }
 
 set inputs [list $odb_file $::env(EQ_HANDOFF_SPEF) $::env(EQ_HANDOFF_SDC)]
@@ -41,22 +38,12 @@ foreach path $inputs {
 
 # With a second corner loaded, write_timing_model gives every view the slow
 # clock-to-output.
-set lib_dir $::env(LIB_DIR)
-foreach vt {LVT SLVT} {
-    foreach family {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            utl::error FLW 1404 "$session: [llength $found] $family $vt $corner libraries in $lib_dir"
-        }
-        read_liberty [lindex $found 0]
-    }
-}
-foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_32x46} {
-    read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] .. .. flow common corner_libraries.tcl]
+set libraries [macro_libraries]
 if {$level eq "slough_eq"} {
-    read_liberty $::env(EQ_HANDOFF_PART_LIB)
+    lappend libraries $::env(EQ_HANDOFF_PART_LIB)
 }
+read_corner_libraries $corner $session $libraries
 
 # ---------------------------------------------------------------------------
 # Routed level
