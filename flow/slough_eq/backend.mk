@@ -66,11 +66,24 @@ export HOLD_SLACK_MARGIN = 10
 # cells are freed for the hold passes alone.
 export EQ_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
+# A delay cell on a macro pin or a load over EQ_HOLD_HEAVY_FF fF gets a
+# BUFx2 after it (flow/common/hold_repair.tcl, as in the partition).
+export EQ_HOLD_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export EQ_HOLD_HEAVY_FF    = 3
+export EQ_GRADE_SDC        = $(PROJECT_ROOT)/constraints/common/grade.sdc
+export EQ_HOLD_SLEW_LIMIT  = 90
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_before.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_share.tcl
+
+# Detailed routing lost 2.3 points of the projected share in release 1.1
+# and the ECO stage 0.2 more (grt_share.tcl): a projection of 97.5% is
+# what 95% routed needs.
+export EQ_TRUNK_PROJECTED_PCT = 97.5
 export EQ_GRT_ADJUSTMENT    = 0.10
 
 # Routed data nets read slower than their global-route estimate, and no

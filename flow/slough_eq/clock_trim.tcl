@@ -11,8 +11,8 @@
 # its own at SS, as sign-off times the hierarchy skew, and writes the
 # chosen cells to EQ_TRIM_OUT for the clock tree stage.
 
-source [file join [file dirname [info script]] corner_session.tcl]
-read_corner_libraries SS clock_trim
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
+read_corner_libraries SS clock_trim [list $::env(EQ_TIMING_VIEWS)/eq_part_SS.lib]
 read_db $::env(EQ_TRIM_DB)
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer $::env(EQ_CLOCK_RC_LAYER)

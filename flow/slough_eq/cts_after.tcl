@@ -54,8 +54,15 @@ report_stage "func before repair"
 
 repair_timing_helper -setup
 
+# A delay cell on a macro pin or a load over EQ_HOLD_HEAVY_FF fF gets a
+# buffer after it that meets the slew limit at SS (drive_heavy_loads in
+# flow/common/hold_repair.tcl). Release 1.1 had 8 such delay cells at the
+# top, at most 71.6 ps of slew at SS.
+source $::env(EQ_COMMON_DIR)/hold_repair.tcl
+
 unset_dont_use $::env(EQ_HOLD_CELLS)
 repair_timing_helper -hold -max_buffer_percent 60
+drive_heavy_loads
 report_stage "func after repair"
 
 # ---------------------------------------------------------------------------
@@ -68,6 +75,7 @@ enter_shift
 estimate_parasitics -placement
 report_stage "shift before repair"
 repair_timing_helper -hold -max_buffer_percent 60
+drive_heavy_loads
 report_stage "shift after repair"
 
 # ---------------------------------------------------------------------------
@@ -84,6 +92,7 @@ estimate_parasitics -placement
 report_stage "func after the first legalization"
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 60
+drive_heavy_loads
 set_dont_use $::env(EQ_HOLD_CELLS)
 detailed_placement
 check_placement -verbose

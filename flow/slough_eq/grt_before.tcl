@@ -38,3 +38,7 @@ if {$spaced == 0} {
     utl::error FLW 1129 "grt_before: no strip trunk net carries the spacing rule"
 }
 utl::info FLW 1128 "grt_before: $spaced strip trunk nets keep the spacing rule, $plain clock nets on the default rule"
+
+# The global-route stage's last hook (grt_share.tcl) projects the trunk
+# share of these nets.
+set ::trunk_net_names [lmap net $trunk_nets {$net getName}]

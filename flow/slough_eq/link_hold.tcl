@@ -12,8 +12,8 @@
 # to EQ_LINK_OUT, one line of pin name and slack in ps. The file is
 # written only when the timing ran.
 
-source [file join [file dirname [info script]] corner_session.tcl]
-read_corner_libraries FF link_hold
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
+read_corner_libraries FF link_hold [list $::env(EQ_TIMING_VIEWS)/eq_part_FF.lib]
 foreach input [list $::env(EQ_LINK_DB) $::env(ECO_SPEF)] {
     if {![file exists $input]} {
         utl::error FLW 1230 "link_hold: no $input"

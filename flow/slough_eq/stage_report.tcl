@@ -14,8 +14,9 @@ set limit   60.0
 # Libraries, database and parasitics
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] corner_session.tcl]
-set view_file [read_corner_libraries $corner stage_report]
+source [file join [file dirname [info script]] .. common corner_libraries.tcl]
+set view_file $::env(EQ_TIMING_VIEWS)/eq_part_$corner.lib
+read_corner_libraries $corner stage_report [list $view_file]
 
 set db_file $::env(RESULTS_DIR)/$db_name
 if {![file exists $db_file]} {

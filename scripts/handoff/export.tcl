@@ -127,7 +127,7 @@ set kind_order {
 }
 set name_kinds {
     {^(clkbuf|clkload|clkinv|delaybuf|clock_|cts_|eco_clkbuf|eco_skew)}                     clock_tree
-    {^hold}                                                                                  hold
+    {^(hold|eco_link)}                                                                       hold
     {^(input|output)[0-9]+$|^scan_(in|out)_buffer|^scan_port_buffer}                         port_buffer
     {^(wire|load_slew|max_cap|max_length|fanout|place|rebuffer|split|clone|gate_clone|eco_slew)} repair
     {^_[0-9]+_$|\$}                                                                          logic

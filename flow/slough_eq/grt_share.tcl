@@ -1,0 +1,69 @@
+# ===========================================================================
+# grt_share.tcl : projected trunk-layer share of the global routes
+# ===========================================================================
+
+# The clock nets above the leaf level must lie at least EQ_TRUNK_SHARE_PCT
+# percent on the trunk layers once routed (the specification's clock
+# plan; own check clock_check.tcl). This hook projects the share from the
+# global routes before the detailed router starts: each guide box counts
+# its length less one global cell on its layer, since a box of one cell
+# marks a via or a pin's access rather than a run. The stage fails under
+# EQ_TRUNK_PROJECTED_PCT.
+#
+# Release 1.1 (run r18) projected 97.53% on M6-M7 from its global routes
+# and routed 95.24% before the ECO stage and 95.03% after it: detailed
+# routing moves runs down beside the straps and into crowded regions, and
+# the ECO stage lengthens pin access. grt_before.tcl leaves the names of
+# the nets above the leaf level in ::trunk_net_names.
+
+if {![info exists ::trunk_net_names] || [llength $::trunk_net_names] == 0} {
+    utl::error FLW 1250 "grt_share: no nets above the leaf level were named"
+}
+set block  [ord::get_db_block]
+set grid_x [[$block getGCellGrid] getGridX]
+if {[llength $grid_x] < 2} {
+    utl::error FLW 1251 "grt_share: no global-routing grid"
+}
+set cell   [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set layers [split $::env(EQ_TRUNK_LAYERS) -]
+
+set lengths [dict create]
+set guided 0
+foreach name $::trunk_net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 1252 "grt_share: net $name is gone"
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] > 0} {
+        incr guided
+    }
+    foreach guide $guides {
+        set box [$guide getBox]
+        dict incr lengths [[$guide getLayer] getName] [expr {max(0, max([$box dx], [$box dy]) - $cell)}]
+    }
+}
+if {$guided != [llength $::trunk_net_names]} {
+    utl::error FLW 1253 "grt_share: [expr {[llength $::trunk_net_names] - $guided}] nets above the leaf level have no global route"
+}
+set total 0
+set trunk 0
+dict for {layer length} $lengths {
+    incr total $length
+    if {$layer in $layers} {
+        incr trunk $length
+    }
+}
+if {$total == 0} {
+    utl::error FLW 1254 "grt_share: the nets above the leaf level carry no global route"
+}
+set dbu   [$block getDbUnitsPerMicron]
+set share [expr {100.0 * $trunk / $total}]
+utl::info FLW 1255 [format "grt_share: %d nets above the leaf level, %.1f um of global route, %.2f%% on %s (gate %s%%)" \
+    [llength $::trunk_net_names] [expr {$total / double($dbu)}] $share $::env(EQ_TRUNK_LAYERS) $::env(EQ_TRUNK_PROJECTED_PCT)]
+foreach layer [lsort [dict keys $lengths]] {
+    utl::info FLW 1256 [format "grt_share: %-3s %8.1f um" $layer [expr {[dict get $lengths $layer] / double($dbu)}]]
+}
+if {$share < $::env(EQ_TRUNK_PROJECTED_PCT)} {
+    utl::error FLW 1257 [format "grt_share: %.2f%% projected on %s, under %s%%" $share $::env(EQ_TRUNK_LAYERS) $::env(EQ_TRUNK_PROJECTED_PCT)]
+}
