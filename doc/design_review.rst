@@ -177,3 +177,41 @@ below. Flow runs are named by their record in runs/.
      - The table is taken from the global route of run r13, and pin access is counted per net as measured in run r12.
      - Stage report after global routing (run r13).
 
+
+3. Hold delay cells
+===================
+
+Release 1.1 placed 7,531 hold delay cells in each partition and 2,561 at
+the top (run r19). The plan for cutting them (specification, section 4.5)
+was reviewed against the requirements, the kit's Liberty and release 1.1's
+databases, and the findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The kit's delay cells are weak drivers. HB4xp67 into one 5 fF SRAM pin reads about 99 ps of slew at SS against the 90 ps limit, and 46 ps at FF, so a hold pass at the fast corner alone passes it. If the global-route stage's repair, which applies the kit's dont-use list again, swaps delay cells for buffers, each pin loses about 34 ps of FF hold, as the top saw in run r10.
+     - high
+     - A delay cell on a macro pin or a load over 3 fF gets a BUFx2 after it (``drive_heavy_loads`` in ``flow/common/hold_repair.tcl``, at both levels). The partition's global-route stage wraps the flow's repair procedure, so that its hold pass frees the delay cells, uses the same method and adds the same buffers.
+     - The joint check at the end of the partition's clock tree and global-route stages counts the delay cells over 90 ps of slew at SS and fails on one; the global-route stage's also fails on any pin over its limit (run r21: first attempt failed on 11 delay cells, up to 95.0 ps; then worst delay cell 66.4 ps at the clock tree stage and 66.5 ps at global route). Sign-off's electrical check on the routed partition (r21 passes; r20 failed on a repair buffer tree, not a delay cell). Hold cells by cell in ``make hold-census`` (r21: 1,932 HB4xp67 and 269 BUFx2).
+   * - DR-19
+     - A hold pass in a session of the fast corner alone guards only FF setup, not SS setup. One HB4xp67 gains 36 to 41 ps of hold at FF and costs 74 to 92 ps at SS, and a setup pass at SS afterwards can shorten FF hold where no session looks.
+     - high
+     - The partition's hold passes run in the flow's session of both corners, with the fast corner's late clock derate for FF hold and 6 ps of setup slack kept for the derate's effect on the launch clock. Each stage ends with a joint check of setup with the slow derates and FF hold with the fast clock derate, which fails the stage; the global-route stage repairs setup again after hold and runs up to three rounds after its last legalization.
+     - The joint check of runs r20 and r21: the first clock tree attempt failed at -2.3 ps of setup and the first global-route attempt at -5.6 ps, and both stages then passed (r21: setup +5.3 and +21.2 ps, hold +11.2 and +12.0 ps). Sign-off of r21: setup +18.3 ps at SS and hold +5.8 ps at FF in both modes.
+   * - DR-20
+     - The top's trunk-layer share was 95.03% against 95%, about 2 um of margin, and the top is routed again on new partition views. Channel 4's fork leg ran 54 um on M5, and the west column's tree nets about 160 um on M4 and M5.
+     - medium
+     - Not won yet. Channel 4's centre lies under an M7 strap pair, so all seven of its legs take the gap to the west. Splitting the north and south legs of channels 1 and 4 over the gaps on either side was tried in run r22: the east gap reaches past channel 4's rows, so its south stages first stood on the north strip and the clock trim failed (no cell kept the branch under 56 ps); moved into the rows, they stood partly under the strap pair, and the projected share fell to 94.95% (M5 from 91 to 263 um). The split is not kept. The top's global-route stage now projects the share from its global routes and fails under 97.5% (``flow/slough_eq/grt_share.tcl``); release 1.1 projected 97.53% and routed 95.24% before its ECO stage and 95.03% after it. The west column's tree nets are not changed.
+     - ``grt_share.tcl`` at the top's global route (r22 stopped at 94.95%; r23 projected 97.53%); ``clock_check`` on the routed top in every corner and mode.
+   * - DR-21
+     - Clocking the SRAMs early lowers the partition view's shortest clock path, and the top's clock trim sets its registers at the midpoint of the view's shortest and longest paths, so the top's registers would move about 20 ps earlier at SS and 14 ps at FF, which paths from the top into the partitions lose as hold.
+     - medium
+     - No SRAM useful skew in release 1.2: the SRAMs stay on the register tree's leaf level, and the partition's view keeps its clock paths' shape.
+     - Hold at FF of the top's paths into the partitions in sign-off and flat timing.

@@ -655,6 +655,49 @@ between its early and late derated value, and it must be at most 100 ps.
 SLVT cells are at most 35% of the standard cells of each level, not
 counting fill, decap and tap cells.
 
+4.5 Hold repair
+---------------
+
+Hold passes at both levels free the kit's delay cells HB1xp67 to HB4xp67,
+which the platform's dont-use list bars everywhere else. HB4xp67 adds about
+34 ps at FF for 1.44 fF of input, against 11 ps for BUFx2, but it is a weak
+driver: into one 5 fF SRAM pin it reads about 99 ps of slew at SS. A delay
+cell that drives a macro pin or more than 3 fF therefore gets a BUFx2 after
+it, which drives those loads, so that delay cells stand only ahead of a
+buffer sized for the slew at SS (``flow/common/hold_repair.tcl``). So does
+a delay cell whose output slew exceeds 90 ps less the stage's slew margin,
+and the check runs again after the setup pass that follows the hold pass,
+since that pass changes the delay cells' loads.
+
+Hold at FF depends on the late derate of the capture clock alone, since the
+launch clock and the data path are early. The flow's repair session loads
+both corners with the slow corner's derates, so the partition's hold passes
+set the clock network's late cell derate to the fast corner's 1.05 for the
+pass, which times FF hold as sign-off does, and set 1.113 back afterwards.
+During the pass setup at SS reads short by 6.3% of the launch clock's own
+branch, about 6 ps, and the resizer keeps 6 ps of setup slack for it. In
+release 1.1 the fast corner's derates would have freed 883 of the
+partition's 7,531 hold cells and 20 of the top's 2,561 (run r19), so the top
+keeps the slow corner's derates for its hold passes.
+
+Each of the partition's repair stages ends with one joint check, setup with
+the slow corner's derates and hold at FF with the fast corner's clock
+derate, and fails on a miss of either or on a delay cell over 90 ps of
+slew. The global-route stage repairs setup, then hold, then setup again,
+then slew and capacitance once more, and runs up to three more rounds after
+its last legalization; it also fails on any pin over its slew limit. Its
+setup pass can take buffers out of a fan-out tree, which in run r20 left a
+BUFx10 on 15 SRAM pins at 104.9 ps once routed.
+
+The partition's hold margin over the 10 ps hold uncertainty is 12 ps. In
+release 1.1 the hold slack at FF of the end points near the margin fell by
+at most 10.5 ps from the global-route estimate, on which the last pass
+repairs, to sign-off's extraction (run r19). Paths inside the partition
+share its clock root, so the top's clock reaches their launch and capture
+registers alike, and the top repairs the paths across the ports on the
+partition's views, whose hold checks it reads. The top keeps its 10 ps
+margin.
+
 5. Floorplan
 ============
 
@@ -811,6 +854,14 @@ rounds put 1,100 um of clock wire on M5 (run r13). Every clock buffer
 therefore stands centred in the nearest gap between straps (1.5 um, about
 20 M7 tracks), the stages at one height in successive rows. The stages are
 fixed before legalizing, so that the logic moves around them.
+
+The centres of channels 1 and 4 lie under a strap pair, and all seven
+legs of channel 4 take the gap west of it; in release 1.1 the fork's south
+leg found no M7 track there and ran 54 um on M5 (run r18). The top's
+global-route stage projects the share of the nets above the leaf level on
+M6 and M7 from its global routes, each guide counting its length less one
+global routing cell, and fails under 97.5%: release 1.1 projected 97.53%
+and routed 95.24% before its ECO stage and 95.03% after it.
 
 The west column hangs on the node above channel 0, so that the chains
 between the column and ``u_part0`` share the whole trunk. Its head at that

@@ -217,6 +217,56 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - release 1.1; all 27 own checks pass; databases the same as r06, r15 and r17
+   * - r19
+     - both
+     - r18's databases
+     - hold census by end point, mode, corner and cell; derates at FF; global route against routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 7,531 hold cells, top 2,561; fast derates would free 883 and 20; fall at most 10.5 ps
+   * - r20
+     - eq_part
+     - 53cd805
+     - sign-off; hold repair with delay cells, fast clock derate, 12 ps margin
+     - +20.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,000.6 um2; 2,185 hold cells; sign-off failed on slew (a write-mask tree at 104.9 ps) and on the record
+   * - r21
+     - eq_part
+     - 66cfdf9
+     - sign-off with --record; slew repair at the end of global route
+     - +18.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,003.0 um2, 40,847 cells; SIGNOFF PASS (28); 2,203 hold cells; 51.95 mW
+   * - r22
+     - slough_eq
+     - 057724a with the leg split
+     - channel 1 and 4 legs split over two gaps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - trim failed, then end caps overlapped, then projected share 94.95% stopped global routing; not kept
+   * - r23
+     - slough_eq
+     - 057724a
+     - ECO stage on r21's views (stage reports; no sign-off)
+     - +15.1
+     - 0
+     - -1.9
+     - 0
+     - -
+     - not closed: routed clock pin 64.0 ps at SS; the ECO stage moved four strip trunk nets to M4 (share 77.7%, 86.5 ps)
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

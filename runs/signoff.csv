@@ -2,18 +2,18 @@ name,figure,value
 eq_part,bench_latency_cycles,16
 eq_part,bench_samples_per_cycle,4
 eq_part,bench_update_cycles,24655
-eq_part,cell_area_um2,5331.8
+eq_part,cell_area_um2,5002.98
 eq_part,core_area_um2,11510.6
 eq_part,die_area_um2,11744.2
 eq_part,excepted_endpoints,0
 eq_part,exceptions,4
-eq_part,hold_slack_ns,0.016925
+eq_part,hold_slack_ns,0.005849
 eq_part,period_ns,1
-eq_part,power_mw,52.1128
-eq_part,setup_slack_ns,0.012593
+eq_part,power_mw,51.9505
+eq_part,setup_slack_ns,0.018297
 eq_part,synth_cells,35488
 eq_part,timed_endpoints,15092
-eq_part,wire_length_um,188410
+eq_part,wire_length_um,178017
 slough_eq,bench_latency_cycles,16
 slough_eq,bench_samples_per_cycle,4
 slough_eq,bench_update_cycles,24655

@@ -1,0 +1,90 @@
+.. ===========================================================================
+.. r22_top_hold.rst : top on the partition views of run r21
+.. ===========================================================================
+
+==============================================
+r22 and r23: top on the partition views of r21
+==============================================
+
+Runs r22 and r23 rebuild the top from its clock tree stage on the timing
+views of run r21's partition, in the development build on 8 cores. Neither
+closes the top. The
+top's placed database is release 1.1's. Its hold passes are those of
+release 1.1 with one change: a delay cell on a macro pin, a load over
+3 fF or an output slew over the target gets a BUFx2 after it
+(``drive_heavy_loads``, specification section 4.5). Its global-route stage
+ends with the projected trunk share (``flow/slough_eq/grt_share.tcl``,
+gate 97.5%).
+
+Run r22: legs split over two gaps
+=================================
+
+Run r22 tried to win margin on the trunk-layer share by splitting the legs
+of channels 1 and 4, whose centres lie under an M7 strap pair, over the
+gaps on either side (north leg west, south leg east). Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - south stages centred in the east gap
+     - the east gap reaches past channel 4's rows (they end at 571.59 um, the gap at 571.70 um), so the south stages at mid height found no row and stood on the north strip; the clock trim failed: no cell kept ``south_4`` under 56 ps (BUFx24: 747 ps mean, 57.6 ps slew, against about 610 ps for the other branches)
+   * - 2
+     - stages moved into the rows by their own width
+     - the trim passed, but the wider cells that it chose overlapped three end caps, and the clock tree stage's legalization check failed
+   * - 3
+     - stages moved into the rows, keeping room for the widest trim cell and the end cap
+     - the trim passed (``south_4`` at 610.3 ps); global routing projected 94.95% on M6 and M7 (M5 263 um, against 91 um in release 1.1), and the stage failed its gate
+
+The split is not kept: the stages in the rows stand partly under the strap
+pair, and their legs took M5.
+
+Run r23
+=======
+
+Run r23 is commit 057724a (release 1.1's clock branches) from the clock
+tree stage to the ECO stage. Its sign-off was started with ``--record``
+and is listed below as far as it had run when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1 (r18)
+     - r23
+   * - clock tree: hold passes (insertions), buffers after delay cells
+     - 122, 632, 184; none
+     - 122, 632, 184; 10
+   * - clock tree: setup at SS, hold at FF (stage report, func)
+     - +1.2 ps, +11.7 ps
+     - +1.2 ps, +11.7 ps
+   * - global route: projected trunk share
+     - 97.53% (6,704.3 um)
+     - 97.53% (6,704.3 um)
+   * - routed: trunk share, worst clock pin at SS (stage report)
+     - 95.2%, 52.9 ps
+     - 95.2%, 64.0 ps at ``clock_trunk_node_1_1_2/A`` (2 pins over 60 ps)
+   * - after the ECO stage: trunk share, worst clock pin at SS
+     - 95.0%, 52.8 ps
+     - 77.7%, 86.5 ps at ``clock_trunk_node_1_1_2/A`` (5 pins over 60 ps)
+   * - after the ECO stage: setup at SS, hold at FF (stage report, func)
+     - +16.4 ps, +5.5 ps
+     - +15.1 ps, -1.9 ps (1 end point)
+
+The top is not closed by r23. Two faults, neither seen in release 1.1:
+
+* Routed, the strip trunk's net ``clock_trunk_mid_2_net`` drives
+  ``clock_trunk_node_1_1_2/A`` at 64.0 ps at SS (the ECO stage reads 65.0
+  ps and leaves trunk nets alone, FLW-1213), though its route has the same
+  layers and length as in release 1.1 (107 um of M6 against 106 um).
+  Its cause is not found yet.
+* The ECO stage's detailed routing moved the strip trunk's spine and node
+  nets, which carry the double-spacing rule, from M6 to M4: about 114 um
+  each for ``clock_trunk_spine_1_net`` to ``clock_trunk_spine_3_net`` and
+  106 um for ``clock_trunk_node_0_west_net``. The stage's edits were those
+  of release 1.1 within a few cells (558 added and 76 resized, against 562
+  and 78), and none touched those nets' cells. The routed base had them on
+  M6, as release 1.1 had.

@@ -33,6 +33,43 @@ The release runs were started by hand beside the make once their inputs
 stood (runs/r18_release.rst). The RTL is frozen at commit d399405
 (specification, section 8).
 
+**Release 1.2 is in progress and not signed off; main no longer builds
+release 1.1's databases.** Its aim is to cut the hold delay cells. The
+partition built from main (development run r21, commit 66cfdf9) ends
+`SIGNOFF PASS eq_part: 28 passed` with 2,203 hold cells against 7,531 and
+40,847 standard cells against 46,138 (runs/r20_part_hold.rst). The top
+built on those views (run r23, commit 057724a) is not closed: its routed
+strip trunk drives one clock pin at 64.0 ps at SS, and its ECO stage moved
+four strip trunk nets from M6 to M4 (trunk share 77.7%, worst clock pin
+86.5 ps, FF hold -1.9 ps; runs/r22_top_hold.rst). Release 1.1 (commit
+861dd14) stays the signed-off design until release 1.2 ends SIGNOFF PASS
+on both levels.
+
+## Release 1.2 (in progress)
+
+Targets of the hold-cell recovery against release 1.1. Development runs in
+the development build; no clean-checkout run yet.
+
+| Figure | Release 1.1 (r18) | Release 1.2 target | Measured | Commit, run | State |
+|---|---|---|---|---|---|
+| Hold delay cells per partition | 7,531 | at most 3,000 | 2,203 (2,137 and 66 BUFx2 after delay cells) | 66cfdf9, r21 (`make hold-census`) | met in development |
+| Placed standard cells per partition | 46,138 | at most 42,000 | 40,847 | 66cfdf9, r21 own check | met in development |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +18.3 ps at SS, hold +5.8 ps at FF) | 66cfdf9, r21 | met in development |
+| Partition power at the workload | 52.11 mW | not above release 1.1 | 51.95 mW (estimate: SRAM power from typical views) | 66cfdf9, r21 sign-off | met in development |
+| Hold delay cells at the top | 2,561 (r19, from r18) | not above 2,561 | not measured: top not closed | 057724a, r23 | open |
+| Top sign-off and own checks | SIGNOFF PASS, 27 of 27 | the same | not run: the ECO stage broke the trunk (77.7%, 86.5 ps) | 057724a, r23 | open |
+| Top trunk-layer share | 95.03% | at least 95%, margin reported | 95.2% routed, 77.7% after the ECO stage | 057724a, r23 stage reports | open |
+
+The hold census of release 1.1 (run r19, runs/r19_hold_census.rst) found
+the partition's cells on scan inputs (4,782), SRAM inputs (1,367) and
+register inputs (1,146), nearly all BUFx2 added for the 20 ps repair
+margin: 1,191 of 5,249 end points would miss hold at FF without them. The
+partition's hold passes now use the kit's delay cells, the fast corner's
+clock derate and a 12 ps margin derived from release 1.1's fall from the
+global-route estimate to the extraction (specification, section 4.5). The
+fast corner's own derates would have freed 20 of the top's cells, so the
+top keeps the slow corner's.
+
 ## Release 1.1
 
 | Item | State |
@@ -43,7 +80,7 @@ stood (runs/r18_release.rst). The RTL is frozen at commit d399405
 | Own checks | 27 of 27 pass |
 | Hand-off | `make handoff` on the r18 build (section below) |
 | Open | the top's trunk-layer share has no margin (95.0%); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
-| Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file |
+| Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file. From f453d5b on, main holds release 1.2's work: the ECO stage split by pass (same database as release 1.1, run on r18's base), the partition's new hold repair (runs r20, r21), and the top's projected trunk-share gate (runs r22, r23) |
 
 ## Release 1.0
 
@@ -138,6 +175,8 @@ off.
 | `make eq_part-views` | partition to GDS and its timing views, one corner a session |
 | `make slough_eq-eco` | top to GDS, then the ECO stage on the routed database |
 | `make own-checks` | the project's own checks: flat timing, hierarchy skew and insertion, clock slew and trunk layers, SLVT share, floorplan figures, scan-enable proof, scan shift simulation, four-state simulation |
+| `make hold-census` | hold delay cells of both routed levels by end point, mode, corner and cell, and FF hold with either corner's derates (scripts/hold_census.mk; `CENSUS_BUILD` names another build) |
+| `make hold-margin` | fall of the partition's FF hold slack from the global-route estimate to sign-off's extraction |
 | `make signoff` | both levels from a clean checkout to GDS, the top's ECO stage, both sign-off runs and the own checks (hours) |
 | `make handoff` | the chip-integration views and reports in `build/handoff/`, from the routed results and the sign-off reports (section below) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
