@@ -79,12 +79,16 @@ The top is not closed by r23. Two faults, neither seen in release 1.1:
 * Routed, the strip trunk's net ``clock_trunk_mid_2_net`` drives
   ``clock_trunk_node_1_1_2/A`` at 64.0 ps at SS (the ECO stage reads 65.0
   ps and leaves trunk nets alone, FLW-1213), though its route has the same
-  layers and length as in release 1.1 (107 um of M6 against 106 um).
-  Its cause is not found yet.
+  layers and length as in release 1.1 (107 um of M6 against 106 um, but
+  7.0 um of M5 against 0.5 um). Extracted at SS it carries 14.5 fF of wire
+  against 12.4 fF, and its far pin reads 64.0 ps against 45.1 ps. Its
+  cause is not found yet.
 * The ECO stage's detailed routing moved the strip trunk's spine and node
   nets, which carry the double-spacing rule, from M6 to M4: about 114 um
   each for ``clock_trunk_spine_1_net`` to ``clock_trunk_spine_3_net`` and
   106 um for ``clock_trunk_node_0_west_net``. The stage's edits were those
   of release 1.1 within a few cells (558 added and 76 resized, against 562
-  and 78), and none touched those nets' cells. The routed base had them on
-  M6, as release 1.1 had.
+  and 78), and none of them is a cell of those nets. The routed base had
+  them on M6, as release 1.1 had. Whether the stage destroyed their wires
+  (it destroys the wires of every net whose pins or cells changed) or the
+  detailed router ripped them up is not yet read from the log.
