@@ -88,7 +88,8 @@ The top is not closed by r23. Two faults, neither seen in release 1.1:
   each for ``clock_trunk_spine_1_net`` to ``clock_trunk_spine_3_net`` and
   106 um for ``clock_trunk_node_0_west_net``. The stage's edits were those
   of release 1.1 within a few cells (558 added and 76 resized, against 562
-  and 78), and none of them is a cell of those nets. The routed base had
-  them on M6, as release 1.1 had. Whether the stage destroyed their wires
-  (it destroys the wires of every net whose pins or cells changed) or the
-  detailed router ripped them up is not yet read from the log.
+  and 78); the nine cells on those nets kept their masters and places,
+  read from both databases. The routed base had them on M6, as release 1.1
+  had. The stage destroys the wires only of nets whose pins or cells
+  changed, so the detailed router, or the incremental global route that
+  guides it, moved them; which of the two is not yet read from the log.
