@@ -93,3 +93,8 @@ The top is not closed by r23. Two faults, neither seen in release 1.1:
   had. The stage destroys the wires only of nets whose pins or cells
   changed, so the detailed router, or the incremental global route that
   guides it, moved them; which of the two is not yet read from the log.
+  The stage routed 1,124 nets of which 1,024 had changed (release 1.1:
+  1,147 and 1,041), so about 100 nets without wires are routed that the
+  edits did not touch, in both runs. Its detailed router ran its third
+  pass as a guides-tiles iteration (release 1.1: an optimization
+  iteration), from 89 violations to none.
