@@ -165,3 +165,7 @@ hold-margin``), inside the 12 ps margin.
    * - IR drop
      - 0.64%
      - 0.64%
+
+runs/eq_part_final_r21.png is run r21's routed partition, written by
+``flow/common/image.tcl`` at its final stage and reduced as the other
+pictures in this folder (``convert -resize 420x -colors 32``).
