@@ -144,7 +144,7 @@ eq_part-final: $(PART_STAMPS)/final.done
 eq_part-views: $(PART_STAMPS)/views.done
 
 $(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/clock_split.tcl flow/common/hold_repair.tcl,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/clock_split.tcl flow/common/hold_repair.tcl flow/common/hold.mk,)
 
 $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
 	$(call orfs,eq_part,backend.mk) clean_cts
@@ -183,7 +183,7 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/final.hash $(PART_STAMPS)/route.done
 # Views for the top, one openroad session a corner, so that no view takes
 # another corner's clock-to-output.
 $(PART_STAMPS)/views.hash: $(PART_STAMPS)/final.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/final.hash flow/eq_part/views.tcl,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/final.hash flow/eq_part/views.tcl flow/common/corner_libraries.tcl,)
 
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/final.done
 	rm -rf $(PART_VIEWS)

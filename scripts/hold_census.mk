@@ -27,10 +27,11 @@ CENSUS_TOP_MARGIN  ?= 10
 
 CENSUS_SESSIONS := FF_fast_func FF_fast_shift FF_slow_func FF_slow_shift SS_slow_func SS_slow_shift
 
-# The sessions' files are kept once written.
+# Each call times the databases again, since their content is not hashed
+# here; the sessions' files are kept for hold_census.py.
 .PRECIOUS: $(CENSUS_DIR)/%.tsv
 
-$(CENSUS_DIR)/%.tsv:
+$(CENSUS_DIR)/%.tsv: FORCE
 	@mkdir -p $(@D)
 	level=$$(echo $* | sed 's/_\(FF\|SS\)_.*//'); \
 	set -- $$(echo $* | sed 's/.*_\(FF\|SS\)_\(fast\|slow\)_\(func\|shift\)$$/\1 \2 \3/'); \

@@ -164,6 +164,8 @@ proc joint_check {stage {all_slews 0}} {
     set delay_fails 0
     set delay_worst 0.0
     set delay_at ""
+    set hold_cells 0
+    set drivers 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] in $::env(EQ_HOLD_CELLS)} {
             set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
@@ -175,10 +177,6 @@ proc joint_check {stage {all_slews 0}} {
                 incr delay_fails
             }
         }
-    }
-    set hold_cells 0
-    set drivers 0
-    foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
             incr hold_cells
         } elseif {[regexp {(^|/)hold_drive[0-9]+$} [$inst getName]]} {

@@ -56,14 +56,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # repairs the paths across the ports on the partition's views.
 export HOLD_SLACK_MARGIN = 12
 
-# Hold passes free the kit's delay cells (hold_repair.tcl). A delay cell on
-# a macro pin or a load over EQ_HOLD_HEAVY_FF fF gets a buffer after it
-# that meets the 90 ps slew limit at SS: BUFx2 reads 38 ps into 5.76 fF.
-export EQ_HOLD_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export EQ_HOLD_DRIVER_CELL = BUFx2_ASAP7_75t_L
-export EQ_HOLD_HEAVY_FF    = 3
-export EQ_GRADE_SDC        = $(PROJECT_ROOT)/constraints/common/grade.sdc
-export EQ_HOLD_SLEW_LIMIT  = 90
+# Delay cells and the buffers after them (hold_repair.tcl).
+include $(PROJECT_ROOT)/flow/common/hold.mk
 
 # During a hold pass the launch clock is timed with the fast corner's late
 # derate (1.05 for 1.113), which reads SS setup short by 6.3% of the launch

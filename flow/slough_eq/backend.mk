@@ -63,15 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # Hold on clk_apb needs about 300 ps a path at the fast corner. The delay
-# cells are freed for the hold passes alone.
-export EQ_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-
-# A delay cell on a macro pin or a load over EQ_HOLD_HEAVY_FF fF gets a
-# BUFx2 after it (flow/common/hold_repair.tcl, as in the partition).
-export EQ_HOLD_DRIVER_CELL = BUFx2_ASAP7_75t_L
-export EQ_HOLD_HEAVY_FF    = 3
-export EQ_GRADE_SDC        = $(PROJECT_ROOT)/constraints/common/grade.sdc
-export EQ_HOLD_SLEW_LIMIT  = 90
+# cells are freed for the hold passes alone, and get buffers after them on
+# heavy loads, as in the partition.
+include $(PROJECT_ROOT)/flow/common/hold.mk
 
 # ---------------------------------------------------------------------------
 # Routing
