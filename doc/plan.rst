@@ -863,6 +863,33 @@ M6 and M7 from its global routes, each guide counting its length less one
 global routing cell, and fails under 97.5%: release 1.1 projected 97.53%
 and routed 95.24% before its ECO stage and 95.03% after it.
 
+The strip trunk's nets carry the double-spacing rule and run along the
+north strip, where a row of global routing cells is 0.57 um high. Where two
+of them ran side by side over 100 um in one row, the detailed router left
+one of them zigzagging between the tracks on either side of the other,
+changing track through M5 at every boundary of its work units (3.99 um):
+in release 1.1 ``clock_trunk_node_1_1_0_net`` beside the spine (44 M5-M6
+vias), and in run r23 ``clock_trunk_mid_2_net`` (48 vias, 2,175 ohm
+against 1,507 ohm straight, 64.0 ps at its far pin against the 60 ps
+limit). The spine's three buffers therefore stand five rows (1.35 um)
+north of the tree's nodes, so that global routing keeps the spine's nets
+in a row of their own and never more than two of the tree's nets side by
+side.
+
+From its fourth iteration on, with fewer than 100 violations left, the
+detailed router routes every net of a violation again inside the boxes of
+its global guides. In run r23's ECO stage one such iteration moved all
+eleven strip nets from M6 to M4, because their guides touch end to end
+along the strip and merge into one box. The ECO stage therefore calls the
+router for its first three iterations only, which are optimization
+iterations whatever the count of violations, and calls it again while
+violations are left (at most six calls). After the route stage's router
+and after the ECO stage's, a strip net with more than two M5-M6 vias a pin
+or less than 90% of its wire on M6 and M7 is bent: its wire is destroyed,
+global routing routes it again on the clock layers, and the router routes
+it in such calls. A net still bent afterwards fails the stage
+(``flow/slough_eq/trunk_reroute.tcl``).
+
 The west column hangs on the node above channel 0, so that the chains
 between the column and ``u_part0`` share the whole trunk. Its head at that
 node drives 103 um of M6 along the north strip to a stage at the column's

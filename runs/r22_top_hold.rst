@@ -81,20 +81,49 @@ The top is not closed by r23. Two faults, neither seen in release 1.1:
   ps and leaves trunk nets alone, FLW-1213), though its route has the same
   layers and length as in release 1.1 (107 um of M6 against 106 um, but
   7.0 um of M5 against 0.5 um). Extracted at SS it carries 14.5 fF of wire
-  against 12.4 fF, and its far pin reads 64.0 ps against 45.1 ps. Its
-  cause is not found yet.
-* The ECO stage's detailed routing moved the strip trunk's spine and node
-  nets, which carry the double-spacing rule, from M6 to M4: about 114 um
-  each for ``clock_trunk_spine_1_net`` to ``clock_trunk_spine_3_net`` and
-  106 um for ``clock_trunk_node_0_west_net``. The stage's edits were those
-  of release 1.1 within a few cells (558 added and 76 resized, against 562
-  and 78); the nine cells on those nets kept their masters and places,
-  read from both databases. The routed base had them on M6, as release 1.1
-  had. The stage destroys the wires only of nets whose pins or cells
-  changed, so the detailed router, or the incremental global route that
-  guides it, moved them; which of the two is not yet read from the log.
-  The stage routed 1,124 nets of which 1,024 had changed (release 1.1:
-  1,147 and 1,041), so about 100 nets without wires are routed that the
-  edits did not touch, in both runs. Its detailed router ran its third
-  pass as a guides-tiles iteration (release 1.1: an optimization
-  iteration), from 89 violations to none.
+  against 12.4 fF, and its far pin reads 64.0 ps against 45.1 ps.
+* The ECO stage's detailed routing moved the strip trunk's nets, which
+  carry the double-spacing rule, from M6 to M4. The stage's edits were
+  those of release 1.1 within a few cells (558 added and 76 resized,
+  against 562 and 78); the cells on those nets kept their masters and
+  places, read from both databases. The routed base had them on M6, as
+  release 1.1 had. The stage routed 1,124 nets of which 1,024 had changed
+  (release 1.1: 1,147 and 1,041), so about 100 nets without wires are
+  routed that the edits did not touch, in both runs. Its detailed router
+  ran its third pass as a guides-tiles iteration (release 1.1: an
+  optimization iteration), from 89 violations to none.
+
+Causes, read afterwards from the databases and the logs (scratch sessions
+on r23's databases; later runs act on them):
+
+* ``clock_trunk_mid_2_net`` zigzags. Its M6 wire alternates between the
+  tracks at y = 122.768 um and 123.088 um, on either side of
+  ``clock_trunk_spine_2_net`` at 122.896 um, and changes track through M5
+  every 3.984 um, which is the router's work unit of 7 global cells: 48
+  M5-M6 vias on a net of 3 pins. The SPEF gives it 54 resistor segments
+  and 2,175 ohm, against 11 segments and 1,507 ohm in release 1.1. In
+  release 1.1, ``clock_trunk_node_1_1_0_net``, which runs beside
+  ``clock_trunk_spine_1_net``, zigzagged the same way (44 vias; 113.0 um,
+  93.9% on M6 and M7) and its pin stayed under 60 ps. In both runs the
+  nets of the east half, where no spine runs, came out straight (2 vias a
+  net end).
+* The ECO stage moved all eleven strip trunk nets with the spacing rule
+  (``clock_trunk_spine_1_net`` to ``clock_trunk_node_1_5_6_net``), not only
+  the four named above: each has no wire left on M6 or M7 in the stage's
+  database, and the router's M6 total fell from 2,059 um to 871 um in the
+  guides-tiles iteration while its M4 total rose by 1,129 um. From its
+  fourth iteration on, with fewer than 100 violations left, the router
+  routes every net of a violation again inside the boxes of its global
+  guides, merged where they touch; the strip nets' M6 guides touch end to
+  end in one row of global cells, so a violation on one of them opens the
+  whole strip. Release 1.1's ECO stage had 107 violations left after its
+  third iteration and ran another optimization iteration instead.
+* Routing the bent nets again in a scratch session of r23's databases
+  (wires destroyed, incremental global route, the router's default
+  iterations) mended neither fault: on the routed base, routing
+  ``clock_trunk_mid_2_net`` again left 104 violations after the first
+  iteration, and the guides-tiles iteration then moved the other ten nets
+  to M4, with the net itself bent again (44 vias); on the ECO stage's
+  database, routing the eleven nets again left three of them bent
+  (``clock_trunk_spine_1_net``, ``clock_trunk_spine_2_net`` and
+  ``clock_trunk_node_1_1_0_net``, the nets that run beside another).

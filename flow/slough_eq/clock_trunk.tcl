@@ -54,6 +54,19 @@ proc channel_centre {k} {
     return [expr {$::env(EQ_PART_X0) + ($k + 1) * $::env(EQ_PART_PITCH) - $::env(EQ_CHANNEL) / 2.0}]
 }
 set strip_y [expr {($part_top + $core_top) / 2.0}]
+
+# The spine stands five rows (1.35 um) north of the tree's nodes, so that
+# its nets and the tree's lie in different rows of global cells (0.57 um).
+# With both in one row, the spine ran beside one tree net over 100 um, and
+# the detailed router left that net zigzagging between the tracks on either
+# side of the spine, with an M5 jog every 3.99 um: clock_trunk_node_1_1_0_net
+# in release 1.1 (44 M5-M6 vias) and clock_trunk_mid_2_net in run r23 (48
+# vias, 64.0 ps at its far pin against 60 ps). On the east half, where no
+# spine runs, the tree's nets came out straight in both runs. Global
+# routing then keeps the spine's three nets in their own row and the
+# tree's in theirs, at most two of them side by side (scratch global route
+# of run r23's clock tree database).
+set spine_y [expr {$strip_y + 1.35}]
 set tap_y   [expr {$part_top + 1.0}]
 set south_y [expr {[$core yMin] / double($dbu) + 0.5}]
 
@@ -95,7 +108,7 @@ proc trunk_stage {name master net x y} {
 set centre [channel_centre 3]
 set net    $root_net
 foreach step {1 2 3} {
-    set net [trunk_stage spine_$step $trunk_master $net [expr {$centre * $step / 4.0}] $strip_y]
+    set net [trunk_stage spine_$step $trunk_master $net [expr {$centre * $step / 4.0}] $spine_y]
 }
 
 # Binary tree: the centre drives repeaters above channels 2 and 4, which

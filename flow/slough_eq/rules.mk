@@ -192,11 +192,14 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	$(call top_stage_report,5_9,5_1_grt.odb)
 	cp $< $@
 
+# Strip trunk nets that the detailed router bent are routed again at the
+# end of its step (trunk_reroute.tcl).
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/grt.hash,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/grt.hash flow/slough_eq/trunk_reroute.tcl flow/slough_eq/grt_before.tcl flow/common/clock_routing.tcl,)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
-	$(call top_backend) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_backend) POST_DETAIL_ROUTE_TCL=$(ROOT)/flow/slough_eq/trunk_reroute.tcl \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # ---------------------------------------------------------------------------
