@@ -120,13 +120,15 @@ proc trunk_route_violations {caller drc_report} {
 
 # Detailed routing in calls of the router's first three iterations, which
 # are optimization iterations whatever the count of violations, until none
-# is left. Returns the number of calls; fails after ::trunk_route_calls.
+# is left. The last iteration that -droute_end_iter names is run too: a
+# scratch call with 3 ran a fourth, guides-tiles iteration from 35
+# violations, which moved the eleven strip nets to M4. Returns the number of calls; fails after ::trunk_route_calls.
 # A call that fails is given to on_error with its message, which returns
 # to try again or fails itself.
 proc route_in_calls {caller drc_report {on_error {}}} {
     set violations "an unknown number of"
     for {set call 1} {$call <= $::trunk_route_calls} {incr call} {
-        set command [list detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1]
+        set command [list detailed_route -output_drc $drc_report -droute_end_iter 2 -verbose 1]
         if {[catch {tee -variable ::trunk_route_log $command} message]} {
             if {$on_error eq {}} {
                 utl::error FLW 1278 "$caller: detailed routing stopped: $message"
