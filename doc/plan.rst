@@ -878,17 +878,21 @@ side.
 
 From its fourth iteration on, with fewer than 100 violations left, the
 detailed router routes every net of a violation again inside the boxes of
-its global guides. In run r23's ECO stage one such iteration moved all
-eleven strip nets from M6 to M4, because their guides touch end to end
-along the strip and merge into one box. The ECO stage therefore calls the
-router for its first three iterations only, which are optimization
-iterations whatever the count of violations, and calls it again while
-violations are left (at most six calls). After the route stage's router
-and after the ECO stage's, a strip net with more than two M5-M6 vias a pin
-or less than 90% of its wire on M6 and M7 is bent: its wire is destroyed,
-global routing routes it again on the clock layers, and the router routes
-it in such calls. A net still bent afterwards fails the stage
-(``flow/slough_eq/trunk_reroute.tcl``).
+its global guides, merged where they touch. In run r23's ECO stage one such
+iteration moved all eleven strip nets from M6 to M4, because their guides
+touch end to end along the strip and merge into one box. Before the ECO
+stage's router, and before any strip net is routed again, the strip nets'
+guides on M6 and M7 are therefore cut into pieces of eight global routing
+cells that overlap by one, so that a violation opens 4.6 um of the strip;
+the router merges the pieces back into the same intervals when it routes.
+Calling the router for its first three iterations only, which never reach
+the guides-tiles iterations, did not converge in a scratch session of
+r23's databases (35 violations left after the first call, 70 after the
+second). After the route stage's router and after the ECO stage's, a strip
+net with more than two M5-M6 vias a pin or less than 90% of its wire on M6
+and M7 is bent: its wire is destroyed, global routing routes it again on
+the clock layers, and the router routes it among the routed nets. A net
+still bent afterwards fails the stage (``flow/slough_eq/trunk_reroute.tcl``).
 
 The west column hangs on the node above channel 0, so that the chains
 between the column and ``u_part0`` share the whole trunk. Its head at that

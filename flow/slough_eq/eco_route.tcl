@@ -90,17 +90,22 @@ enter_func
 # Detailed routing
 # ---------------------------------------------------------------------------
 
-# The router runs in calls of its first three iterations (route_in_calls,
-# trunk_reroute.tcl): its later "guides tiles" iterations moved the strip
-# trunk from M6 to M4 in run r23.
+# The strip trunk's guides are cut into short pieces (split_trunk_guides,
+# trunk_reroute.tcl), so that the router's guides-tiles iterations, which
+# moved the strip trunk from M6 to M4 in run r23, open only a short stretch.
 set ::trunk_reroute_procs_only 1
 source [file join [file dirname [info script]] trunk_reroute.tcl]
+split_trunk_guides eco
 
 # The router can stop at a pin without an access point (DRT-1231) on a net
 # next to a moved cell that the edits did not touch. That net's wire goes
-# too, and the router runs again, at most twice.
-set ::eco_access_retries 0
-proc eco_access_retry {message route_log} {
+# too, and the router runs again.
+set attempts 3
+for {set attempt 1} {1} {incr attempt} {
+    set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+    if {![catch {tee -variable route_log $route_command} message]} {
+        break
+    }
     set nets [dict create]
     foreach line [split $route_log \n] {
         if {![string match *DRT-1231* $line]} {
@@ -114,7 +119,7 @@ proc eco_access_retry {message route_log} {
             }
         }
     }
-    if {[dict size $nets] == 0 || [incr ::eco_access_retries] > 2} {
+    if {[dict size $nets] == 0 || $attempt == $attempts} {
         utl::error FLW 1208 "eco: detailed routing stopped: $message"
     }
     dict for {net -} $nets {
@@ -124,7 +129,12 @@ proc eco_access_retry {message route_log} {
     }
     utl::warn FLW 1209 "eco: [dict size $nets] nets with a pin without access, routing again"
 }
-route_in_calls eco $::env(REPORTS_DIR)/6_0_eco_drc.rpt eco_access_retry
+
+# The router ends after its last iteration whether or not it converged.
+set drc_count [trunk_route_violations eco $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+if {$drc_count > 0} {
+    utl::error FLW 1216 "eco: detailed routing left $drc_count violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt)"
+}
 
 # Bent strip trunk nets are routed again.
 reroute_trunk_nets eco $::env(REPORTS_DIR)/6_0_eco_trunk_drc.rpt

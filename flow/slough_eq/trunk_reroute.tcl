@@ -19,14 +19,21 @@
 #   The strip nets' M6 guides touch end to end along the strip, so one
 #   violation on any of them opens the whole strip, and the nets came back
 #   on M4.
+# The router's guides-tiles worker is the box of a guide as global routing
+# wrote it, so the strip nets' guides on the trunk layers are cut into
+# pieces of eight global cells that overlap by one (split_trunk_guides):
+# a violation then opens 4.6 um of the strip, not the strip, and the
+# pieces' union, which the router routes in, stays the same. Routing in
+# calls of the router's first three iterations, which avoid the
+# guides-tiles iterations altogether, did not converge in a scratch session
+# (35 violations left after the first call, 70 after the second).
+#
 # A net of the rule is bent when it has more than two M5-M6 vias a pin, or
 # less than trunk_min_share percent of its wire on the trunk layers. Its
 # wire is destroyed, the global router routes it again on the trunk layers
-# (the clock layer range of clock_routing.tcl), and the detailed router
-# routes it among the routed nets in calls of its first three iterations
-# alone (route_in_calls), which never reach the guides-tiles iterations. A
-# net still bent afterwards, or a violation left after the last call,
-# fails the stage.
+# (the clock layer range of clock_routing.tcl), its guides are cut, and the
+# detailed router routes it among the routed nets. A net still bent
+# afterwards, or a violation that the router leaves, fails the stage.
 #
 # Sourced at global level: as POST_DETAIL_ROUTE_TCL of the route stage,
 # where it runs on its own, and by eco_route.tcl, which sets
@@ -34,7 +41,7 @@
 
 set ::trunk_min_share    90.0
 set ::trunk_cuts_per_pin 2
-set ::trunk_route_calls  6
+set ::trunk_guide_cells  8
 
 # Wire of one net by layer: {trunk-layer length, total length, M5-M6 vias}.
 proc trunk_net_figures {net} {
@@ -118,31 +125,57 @@ proc trunk_route_violations {caller drc_report} {
     return $count
 }
 
-# Detailed routing in calls of the router's first three iterations, which
-# are optimization iterations whatever the count of violations, until none
-# is left. The last iteration that -droute_end_iter names is run too: a
-# scratch call with 3 ran a fourth, guides-tiles iteration from 35
-# violations, which moved the eleven strip nets to M4. Returns the number of calls; fails after ::trunk_route_calls.
-# A call that fails is given to on_error with its message, which returns
-# to try again or fails itself.
-proc route_in_calls {caller drc_report {on_error {}}} {
-    set violations "an unknown number of"
-    for {set call 1} {$call <= $::trunk_route_calls} {incr call} {
-        set command [list detailed_route -output_drc $drc_report -droute_end_iter 2 -verbose 1]
-        if {[catch {tee -variable ::trunk_route_log $command} message]} {
-            if {$on_error eq {}} {
-                utl::error FLW 1278 "$caller: detailed routing stopped: $message"
-            }
-            {*}$on_error $message $::trunk_route_log
+# Guides of the spacing rule's nets on the trunk layers longer than
+# ::trunk_guide_cells global cells, cut into pieces of that many cells, each
+# starting one cell before the last one ends.
+proc split_trunk_guides {caller} {
+    set block  [ord::get_db_block]
+    set rule   [$block findNonDefaultRule clock_trunk]
+    set grid_x [[$block getGCellGrid] getGridX]
+    if {$rule eq "NULL" || [llength $grid_x] < 2} {
+        utl::error FLW 1278 "$caller: no clock_trunk rule or no global-routing grid to cut guides by"
+    }
+    set cell   [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set length [expr {$::trunk_guide_cells * $cell}]
+    set step   [expr {$length - $cell}]
+    set layers [split $::env(EQ_TRUNK_LAYERS) -]
+    set cut    0
+    set pieces 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne $rule} {
             continue
         }
-        set violations [trunk_route_violations $caller $drc_report]
-        utl::info FLW 1279 "$caller: routing call $call, $violations violations left"
-        if {$violations == 0} {
-            return $call
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set along_x [expr {[$box dx] >= [$box dy]}]
+            set start [expr {$along_x ? [$box xMin] : [$box yMin]}]
+            set end   [expr {$along_x ? [$box xMax] : [$box yMax]}]
+            if {[[$guide getLayer] getName] ni $layers || $end - $start <= $length} {
+                continue
+            }
+            set layer     [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set congested [$guide isCongested]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            odb::dbGuide_destroy $guide
+            incr cut
+            for {set from $start} {1} {incr from $step} {
+                set to [expr {min($from + $length, $end)}]
+                if {$along_x} {
+                    set rect [odb::new_Rect $from $y0 $to $y1]
+                } else {
+                    set rect [odb::new_Rect $x0 $from $x1 $to]
+                }
+                odb::dbGuide_create $net $layer $via_layer $rect $congested
+                incr pieces
+                if {$to == $end} {
+                    break
+                }
+            }
         }
     }
-    utl::error FLW 1276 "$caller: $violations violations left after $::trunk_route_calls routing calls ($drc_report)"
+    utl::info FLW 1279 "$caller: $cut strip trunk guides cut into $pieces pieces of at most $::trunk_guide_cells global cells"
+    return $cut
 }
 
 # Bent nets routed again, once, with the router's report in drc_report.
@@ -164,7 +197,12 @@ proc reroute_trunk_nets {caller drc_report} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    route_in_calls $caller $drc_report
+    split_trunk_guides $caller
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [trunk_route_violations $caller $drc_report]
+    if {$violations > 0} {
+        utl::error FLW 1276 "$caller: detailed routing of the strip trunk left $violations violations ($drc_report)"
+    }
 
     set still [bent_trunk_nets $caller]
     if {[llength $still] > 0} {
