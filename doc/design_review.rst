@@ -218,5 +218,5 @@ databases, and the findings are listed below.
    * - DR-22
      - The strip trunk's nets carry the double-spacing rule and lie in one row of global routing cells. Where a tree net ran beside the spine there, the detailed router left it zigzagging between the tracks on either side, through M5 at every work unit (run r23: ``clock_trunk_mid_2_net``, 48 M5-M6 vias, 64.0 ps at SS against 60 ps; release 1.1: ``clock_trunk_node_1_1_0_net``, 44 vias). With fewer than 100 violations left, the router's guides-tiles iterations route every net of a violation again inside its guide boxes, merged where they touch, and in r23's ECO stage that moved all eleven strip nets to M4 (trunk share 77.7%).
      - high
-     - The spine stands five rows north of the tree's nodes (``clock_trunk.tcl``), so that the spine's nets have a row of their own. Before the ECO stage's router and before any strip net is routed again, the strip nets' guides on the trunk layers are cut into pieces of eight global cells, so that a violation opens 4.6 um of the strip, not all of it; after the route stage's router and the ECO stage's a strip net with more than two M5-M6 vias a pin or under 90% on M6 and M7 is routed again, or the stage fails (``flow/slough_eq/trunk_reroute.tcl``).
+     - The spine stands five rows north of the tree's nodes (``clock_trunk.tcl``), so that the spine's nets have a row of their own. Before the ECO stage's router and before any strip net is routed again, the strip nets' guides on the trunk layers are cut into pieces of eight global cells, so that a violation opens 4.6 um of the strip, not all of it; after the route stage's router and the ECO stage's a strip net with more than two M5-M6 vias a pin or under 98% on M6 and M7 is routed again, or the stage fails (``flow/slough_eq/trunk_reroute.tcl``).
      - The bent-net check in the route and ECO stages, seen to flag r23's routed base (``clock_trunk_mid_2_net``) and, in scratch sessions, the eleven nets that a guides-tiles iteration moved; ``clock_check`` and sign-off on the routed top.

@@ -889,7 +889,7 @@ Calling the router for its first three iterations only, which never reach
 the guides-tiles iterations, did not converge in a scratch session of
 r23's databases (35 violations left after the first call, 70 after the
 second). After the route stage's router and after the ECO stage's, a strip
-net with more than two M5-M6 vias a pin or less than 90% of its wire on M6
+net with more than two M5-M6 vias a pin or less than 98% of its wire on M6
 and M7 is bent: its wire is destroyed, global routing routes it again on
 the clock layers, and the router routes it among the routed nets. A net
 still bent afterwards fails the stage (``flow/slough_eq/trunk_reroute.tcl``).

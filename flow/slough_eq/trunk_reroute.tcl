@@ -29,7 +29,12 @@
 # (35 violations left after the first call, 70 after the second).
 #
 # A net of the rule is bent when it has more than two M5-M6 vias a pin, or
-# less than trunk_min_share percent of its wire on the trunk layers. Its
+# less than trunk_min_share percent of its wire on the trunk layers.
+# Straight, the nets read 99.1% to 99.8% (pin access alone); after the ECO
+# stage's guides-tiles iteration, with the guides cut, eight of them read
+# 94.1% to 97.8%, with up to 4.5 um of M4 at their ends, and the top's share
+# fell from 95.4% to 94.9% against the specification's 95% (run r24's first
+# ECO stage), so the bar is 98%. Its
 # wire is destroyed, the global router routes it again on the trunk layers
 # (the clock layer range of clock_routing.tcl), its guides are cut, and the
 # detailed router routes it among the routed nets. A net still bent
@@ -39,7 +44,7 @@
 # where it runs on its own, and by eco_route.tcl, which sets
 # ::trunk_reroute_procs_only and calls the procedures itself.
 
-set ::trunk_min_share    90.0
+set ::trunk_min_share    98.0
 set ::trunk_cuts_per_pin 2
 set ::trunk_guide_cells  8
 
