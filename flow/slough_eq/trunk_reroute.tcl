@@ -37,8 +37,9 @@
 # ECO stage), so the bar is 98%. Its
 # wire is destroyed, the global router routes it again on the trunk layers
 # (the clock layer range of clock_routing.tcl), its guides are cut, and the
-# detailed router routes it among the routed nets. A net still bent
-# afterwards, or a violation that the router leaves, fails the stage.
+# detailed router routes it among the routed nets, in up to three rounds.
+# A net still bent afterwards, or a violation that the router leaves,
+# fails the stage.
 #
 # Sourced at global level: as POST_DETAIL_ROUTE_TCL of the route stage,
 # where it runs on its own, and by eco_route.tcl, which sets
@@ -47,6 +48,7 @@
 set ::trunk_min_share    98.0
 set ::trunk_cuts_per_pin 2
 set ::trunk_guide_cells  8
+set ::trunk_reroute_rounds 3
 
 # Wire of one net by layer: {trunk-layer length, total length, M5-M6 vias}.
 proc trunk_net_figures {net} {
@@ -183,37 +185,42 @@ proc split_trunk_guides {caller} {
     return $cut
 }
 
-# Bent nets routed again, once, with the router's report in drc_report.
+# Bent nets routed again, in up to ::trunk_reroute_rounds rounds, since the
+# router's own iterations in one round can bend another strip net. The
+# router's report goes to drc_report. Returns the nets routed again.
 proc reroute_trunk_nets {caller drc_report} {
-    set bent [bent_trunk_nets $caller]
-    if {[llength $bent] == 0} {
-        utl::info FLW 1274 "$caller: no strip trunk net bent"
-        return 0
-    }
-    set names [lmap net $bent {$net getName}]
-    utl::info FLW 1275 "$caller: [llength $bent] strip trunk nets routed again: $names"
+    set routed 0
+    for {set round 1} {$round <= $::trunk_reroute_rounds} {incr round} {
+        set bent [bent_trunk_nets $caller]
+        if {[llength $bent] == 0} {
+            utl::info FLW 1274 "$caller: no strip trunk net bent after $routed nets routed again"
+            return $routed
+        }
+        set names [lmap net $bent {$net getName}]
+        utl::info FLW 1275 "$caller: round $round, [llength $bent] strip trunk nets routed again: $names"
 
-    # The clock layer range is a setting of the session, not of the
-    # database: grt_before.tcl sets it again (and the spacing rule, as it
-    # stands).
-    source [file join [file dirname $::trunk_reroute_script] grt_before.tcl]
-    global_route -start_incremental
-    foreach net $bent {
-        odb::dbWire_destroy [$net getWire]
+        # The clock layer range is a setting of the session, not of the
+        # database: grt_before.tcl sets it again (and the spacing rule, as
+        # it stands).
+        source [file join [file dirname $::trunk_reroute_script] grt_before.tcl]
+        global_route -start_incremental
+        foreach net $bent {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        split_trunk_guides $caller
+        detailed_route -output_drc $drc_report -verbose 1
+        set violations [trunk_route_violations $caller $drc_report]
+        if {$violations > 0} {
+            utl::error FLW 1276 "$caller: detailed routing of the strip trunk left $violations violations ($drc_report)"
+        }
+        incr routed [llength $bent]
     }
-    global_route -end_incremental
-    split_trunk_guides $caller
-    detailed_route -output_drc $drc_report -verbose 1
-    set violations [trunk_route_violations $caller $drc_report]
-    if {$violations > 0} {
-        utl::error FLW 1276 "$caller: detailed routing of the strip trunk left $violations violations ($drc_report)"
-    }
-
     set still [bent_trunk_nets $caller]
     if {[llength $still] > 0} {
-        utl::error FLW 1277 "$caller: still bent after routing again: [lmap net $still {$net getName}]"
+        utl::error FLW 1277 "$caller: still bent after $::trunk_reroute_rounds rounds: [lmap net $still {$net getName}]"
     }
-    return [llength $bent]
+    return $routed
 }
 
 set ::trunk_reroute_script [info script]
