@@ -861,7 +861,8 @@ leg found no M7 track there and ran 54 um on M5 (run r18). The top's
 global-route stage projects the share of the nets above the leaf level on
 M6 and M7 from its global routes, each guide counting its length less one
 global routing cell, and fails under 97.5%: release 1.1 projected 97.53%
-and routed 95.24% before its ECO stage and 95.03% after it.
+and routed 95.24% before its ECO stage and 95.03% after it; release 1.2
+(run r24) projected 97.53% and routed 95.4% and 95.3%.
 
 The strip trunk's nets carry the double-spacing rule and run along the
 north strip, where a row of global routing cells is 0.57 um high. Where two
@@ -1037,48 +1038,71 @@ The first synthesis of each level is given below, against the plan.
      - r03, r11
 
 The placed cells of the signed-off databases are counted below by kind,
-fill, decap and tap cells aside (``make handoff``, reports/cells_*.txt).
+fill, decap and tap cells aside (``make handoff``, reports/cells_*.txt):
+release 1.2 (run r24) beside release 1.1's partition (r06, the same as
+r12 and r18) and the top of release 1.0 (r11).
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
+     - eq_part (r24)
      - eq_part (r06)
+     - slough_eq (r24)
      - slough_eq (r11)
    * - Logic from synthesis
      - 30,883
+     - 30,883
+     - 15,358
      - 15,358
    * - Scan flops
      - 3,433
+     - 3,433
+     - 2,907
      - 2,907
    * - Other flops and clock gates
      - 9
+     - 9
+     - 120
      - 120
    * - Clock tree buffers
      - 314
+     - 314
+     - 189
      - 892
    * - Hold delay cells
+     - 2,203
      - 7,531
+     - 2,571
      - 3,132
    * - Repair buffers
+     - 3,505
      - 3,468
+     - 3,773
      - 3,470
    * - Port buffers and tie cells
      - 500
+     - 500
+     - 307
      - 307
    * - Standard cells
+     - 40,847
      - 46,138
+     - 25,225
      - 26,186
 
-The whole block therefore holds 8 x 46,138 + 26,186 = 395,290 placed cells,
-against about 212,000 that the requirements estimate from the plan's 25,000
-and 12,000. Synthesis gave 42% more cells than planned in the partition and
-61% more at the top. Both levels map their arithmetic without the kit's
-adder cells and with ABC's delay script, which met 1.0 GHz at SS with the
-grade derate and costs cells. Placement and repair then added 30% in the
-partition and 36% at the top, most of it hold delay cells (the macros' pin
-hold in the partition, the 300 ps hold uncertainty of ``clk_apb`` at the
-top), repair buffers and the clock trees.
+The top's clock tree buffers fell with the branches of section 6.1
+(release 1.1), and its hold cells of release 1.1 (r18) were 2,561 (run
+r19). The whole block now holds 8 x 40,847 + 25,225 = 352,001 placed
+cells, against about 212,000 that the requirements estimate from the
+plan's 25,000 and 12,000 (395,290 in release 1.0). Synthesis gave 42% more
+cells than planned in the partition and 61% more at the top. Both levels
+map their arithmetic without the kit's adder cells and with ABC's delay
+script, which met 1.0 GHz at SS with the grade derate and costs cells.
+Placement and repair then added 15% in the partition and 31% at the top:
+repair buffers, hold delay cells (the macros' pin hold and scan paths in
+the partition, the 300 ps hold uncertainty of ``clk_apb`` at the top) and
+the clock trees.
 
 8. RTL freeze
 =============
@@ -1092,47 +1116,78 @@ test, and is listed here with it.
 9. Releases
 ===========
 
-Release 1.1 is commit 861dd14, built from a clean checkout in one ``make
-signoff`` (run r18), with the top's clock below the trunk built as in
-section 6.1. Its databases are the same, bit for bit, as those of the
-partition's run r06 and of the top's development runs r15 (base) and r17
-(ECO stage). Both levels are signed off, and every own check passes. The
-table gives its sign-off results at the specified corners and modes, and
-those of release 1.0 (commit 1da8bb9, run r12) beside them.
+Release 1.2 is commit 0c43a4b, built in run r24 on a fresh clone. It is
+not one ``make signoff`` of one commit from an empty build folder: the
+clone started at commit 3422540, and four commits that mended the top's
+strip trunk (section 6.1) were pulled while the run went on, each make
+keeping the stages whose inputs' content was unchanged. Every database was
+built by the code of 0c43a4b; the partition's are those of development run
+r21. Both levels are signed off, also with the release bars, and every own
+check passes. It cuts the partition's hold delay cells from 7,531 to 2,203
+(section 4.5); the top's are 2,571, against a target of at most release
+1.1's 2,561. The table gives the sign-off results of releases 1.2 and 1.1
+at the specified corners and modes, and those of release 1.0 (commit
+1da8bb9, run r12).
 
 .. list-table::
    :header-rows: 1
 
    * - Result
-     - eq_part, both releases
+     - eq_part, release 1.2
+     - slough_eq, release 1.2
+     - eq_part, releases 1.0 and 1.1
      - slough_eq, release 1.1
      - slough_eq, release 1.0
    * - Sign-off verdict, also with the release bars
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - Worst setup slack
+     - +18.3 ps (func, SS)
+     - +15.8 ps (func, SS)
      - +12.6 ps (func, SS)
      - +16.4 ps (func, SS)
      - +0.6 ps (func, SS)
    * - Worst hold slack
+     - +5.8 ps (FF)
+     - +4.1 ps (shift, FF)
      - +16.9 ps (FF)
      - +4.0 ps (shift, FF)
      - +5.0 ps (shift, FF)
    * - Static IR drop, worst rail
      - 0.64%
+     - 0.96%
+     - 0.64%
      - 0.97%
      - 0.97%
    * - Clock wire above the leaf level on the trunk layers
+     - 96.6%
+     - 95.3%, against 95%
      - 96.8%
      - 95.0%, against 95%
      - 71.1%, against 95%
    * - Placed standard cells
+     - 40,847
+     - 25,225
      - 46,138
      - 25,210
      - 26,186
+   * - Power at the workload (estimate)
+     - 51.95 mW
+     - 420.2 mW with eight partitions
+     - 52.11 mW
+     - 421.5 mW with eight partitions
+     - not given here
+
+Release 1.1 is commit 861dd14, built from a clean checkout in one ``make
+signoff`` (run r18), with the top's clock below the trunk built as in
+section 6.1. Its databases are the same, bit for bit, as those of the
+partition's run r06 and of the top's development runs r15 (base) and r17
+(ECO stage).
 
 In release 1.0 the top's trunk-layer figure missed the specification, so
-the block as a whole was not signed off. Release 1.1 meets it with no
+the block as a whole was not signed off. Release 1.1 met it with no
 margin; the causes of the wire left below M6 are given in the run record
-of r17.
+of r17. Release 1.2 meets it with 0.3 points (21.7 um) of margin.

@@ -266,7 +266,17 @@ core. A dash means the stage that gives the figure was not reached.
      - -1.9
      - 0
      - -
-     - not closed: routed clock pin 64.0 ps at SS; the ECO stage moved four strip trunk nets to M4 (share 77.7%, 86.5 ps)
+     - not closed: routed clock pin 64.0 ps at SS (a zigzagging strip net); the ECO stage moved all eleven strip trunk nets to M4 (share 77.7%, 86.5 ps)
+   * - r24
+     - both
+     - 0c43a4b (stages kept from 3422540 on)
+     - release 1.2: ``make signoff``, ``--release``, ``make handoff``
+     - +18.3, +15.8
+     - 0
+     - +5.8, +4.1
+     - 0
+     - 0
+     - SIGNOFF PASS both levels (29, 30), 27 of 27 own checks; partition 40,847 cells, 2,203 hold cells; top 25,225 cells, 2,571 hold cells, trunk share 95.3%
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

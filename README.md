@@ -11,64 +11,75 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (release 1.1, run r18, commit 861dd14; pixel for pixel
-the picture of development run r13): the eight
+*slough_eq routed (release 1.2, run r24, commit 0c43a4b): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
 runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
-and the routed partition in runs/eq_part_final.png.*
+and the routed partition in runs/eq_part_final.png (the pictures are the
+routed base run's, before the ECO stage).*
 
-**Status: release 1.1 is commit 861dd14, built in run r18. Both levels end
+**Status: release 1.2 is commit 0c43a4b, built in run r24. Both levels end
 SIGNOFF PASS and all 27 own checks pass, so the design is signed off as a
-whole.** One `make signoff` of that commit in a fresh clone with an empty
-`build/` rebuilt both levels to GDS, the top's ECO stage included, and
-ended `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS slough_eq: 30
-passed`. `signoff run --release` of both levels on the same build passed
-too, and `make handoff` wrote the integration views. The top's clock below
-the trunk is built as branches and taps (specification, section 6.1):
-95.0% of its wire above the leaf level lies on M6 and M7, against the
-specification's 95%, with no margin (runs/r13_top_clock.rst, run r17).
-The release runs were started by hand beside the make once their inputs
-stood (runs/r18_release.rst). The RTL is frozen at commit d399405
+whole.** The build's `make signoff` ended `SIGNOFF PASS eq_part: 29
+passed` and `SIGNOFF PASS slough_eq: 30 passed`, `signoff run --release`
+passed on the partition and on the top (runs/r24_release.rst gives the
+top's release run), and `make handoff` rebuilt the integration views from
+the same build (`manifest: 131 files, commit 0c43a4b8f44c`). Release 1.2
+cuts the partition's hold delay cells from 7,531 to 2,203 and its standard
+cells from 46,138 to 40,847, at 51.95 mW against 52.11 mW; the whole block
+draws 420.2 mW against 421.5 mW. The RTL is frozen at commit d399405
 (specification, section 8).
 
-**Release 1.2 is in progress and not signed off; main no longer builds
-release 1.1's databases.** Its aim is to cut the hold delay cells. The
-partition built from main (development run r21, commit 66cfdf9) ends
-`SIGNOFF PASS eq_part: 28 passed` with 2,203 hold cells against 7,531 and
-40,847 standard cells against 46,138 (runs/r20_part_hold.rst). The top
-built on those views (run r23, commit 057724a) is not closed: its routed
-strip trunk drives one clock pin at 64.0 ps at SS, and its ECO stage moved
-four strip trunk nets from M6 to M4 (trunk share 77.7%, worst clock pin
-86.5 ps, FF hold -1.9 ps; runs/r22_top_hold.rst). Release 1.1 (commit
-861dd14) stays the signed-off design until release 1.2 ends SIGNOFF PASS
-on both levels.
+Two points are plainly short of what the release set out to do:
 
-## Release 1.2 (in progress)
+* **The build is not one `make signoff` of one commit from an empty
+  `build/`.** The clone was made at commit 3422540 with an empty `build/`,
+  and the top's strip trunk was mended in four commits while the run went
+  on (runs/r24_release.rst). Each make kept the stages whose inputs' content
+  the new commit left unchanged, so every database was built by the code
+  of commit 0c43a4b, but no single make of that commit started from an
+  empty folder. The partition's four timing views are byte for byte those
+  of development run r21.
+* **The top's hold delay cells are 2,571, 10 over the target of at most
+  2,561** (release 1.1's count, run r19). The hold passes on the new
+  partition views placed 8 more HB4xp67 and 3 more BUFx2, and one other
+  cell fewer, than release 1.1; the fast corner's derates would free 21 of the top's cells (`make
+  hold-census` on r24), and the top's hold passes still use the slow
+  corner's. One method was tried at the top, not three.
 
-Targets of the hold-cell recovery against release 1.1. Development runs in
-the development build; no clean-checkout run yet.
+## Release 1.2
 
-| Figure | Release 1.1 (r18) | Release 1.2 target | Measured | Commit, run | State |
-|---|---|---|---|---|---|
-| Hold delay cells per partition | 7,531 | at most 3,000 | 2,203 (2,137 and 66 BUFx2 after delay cells) | 66cfdf9, r21 (`make hold-census`) | met in development |
-| Placed standard cells per partition | 46,138 | at most 42,000 | 40,847 | 66cfdf9, r21 own check | met in development |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks (setup +18.3 ps at SS, hold +5.8 ps at FF) | 66cfdf9, r21 | met in development |
-| Partition power at the workload | 52.11 mW | not above release 1.1 | 51.95 mW (estimate: SRAM power from typical views) | 66cfdf9, r21 sign-off | met in development |
-| Hold delay cells at the top | 2,561 (r19, from r18) | not above 2,561 | not measured: top not closed | 057724a, r23 | open |
-| Top sign-off and own checks | SIGNOFF PASS, 27 of 27 | the same | not run: the ECO stage broke the trunk (77.7%, 86.5 ps) | 057724a, r23 | open |
-| Top trunk-layer share | 95.03% | at least 95%, margin reported | 95.2% routed, 77.7% after the ECO stage | 057724a, r23 stage reports | open |
+Targets of the hold-cell recovery against release 1.1, measured on run
+r24 (commit 0c43a4b) unless named otherwise.
 
-The hold census of release 1.1 (run r19, runs/r19_hold_census.rst) found
-the partition's cells on scan inputs (4,782), SRAM inputs (1,367) and
-register inputs (1,146), nearly all BUFx2 added for the 20 ps repair
-margin: 1,191 of 5,249 end points would miss hold at FF without them. The
-partition's hold passes now use the kit's delay cells, the fast corner's
-clock derate and a 12 ps margin derived from release 1.1's fall from the
-global-route estimate to the extraction (specification, section 4.5). The
-fast corner's own derates would have freed 20 of the top's cells, so the
-top keeps the slow corner's.
+| Figure | Release 1.1 (r18) | Release 1.2 target | Release 1.2 (r24) | State |
+|---|---|---|---|---|
+| Hold delay cells per partition | 7,531 | at most 3,000 | 2,203 (1,932 HB4xp67, 269 BUFx2, 2 other; `make hold-census`) | met |
+| Placed standard cells per partition | 46,138 | at most 42,000 | 40,847 | met |
+| Hold delay cells at the top | 2,561 (r19, from r18) | not above 2,561 | 2,571 (2,302 HB4xp67, 242 BUFx2, 27 other) | missed by 10 |
+| Power at the workload (sign-off) | 52.11 mW a partition, 421.5 mW in all | not above release 1.1, change reported | 51.95 mW a partition (-0.16 mW), 420.2 mW in all (-1.3 mW) | met (estimate: SRAM power from typical views) |
+| Sign-off and own checks | SIGNOFF PASS both levels, 27 of 27 | the same | `SIGNOFF PASS eq_part: 29 passed`, `SIGNOFF PASS slough_eq: 30 passed`, 27 of 27 own checks | met |
+| Top trunk-layer share | 95.03% | at least 95%, margin reported | 95.3% (6,404.6 of 6,718.8 um on M6 and M7; 21.7 um or 0.3 points of margin) | met |
+
+The partition's hold passes now use the kit's delay cells, the fast
+corner's clock derate and a 12 ps margin derived from release 1.1's fall
+from the global-route estimate to the extraction (specification, section
+4.5). The top keeps the slow corner's derates. The top's strip trunk
+needed three changes to route as release 1.1's did on the new views
+(specification, section 6.1; design review DR-22): the spine stands five
+rows north of the tree, the strip nets' global guides are cut into short
+pieces before the ECO stage's router, and a strip net that a router bends
+is routed again or fails the stage.
+
+| Item | State |
+|---|---|
+| Commit and run | 0c43a4b, run r24 (runs/r24_release.rst); clone of 3422540 with an empty `build/`, stages kept by content hash across four later commits (above) |
+| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed`, also with `--release` |
+| slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
+| Own checks | 27 of 27 pass |
+| Hand-off | `make handoff` on the r24 build |
+| Open | the top's hold cells 10 over target; the top's hold passes with the slow corner's derates; no single clean make of the release commit; the DR-20 trunk margin items (channel 4's fork leg on M5, the west column's tree nets on M4 and M5) not changed; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl` |
 
 ## Release 1.1
 
@@ -80,7 +91,7 @@ top keeps the slow corner's.
 | Own checks | 27 of 27 pass |
 | Hand-off | `make handoff` on the r18 build (section below) |
 | Open | the top's trunk-layer share has no margin (95.0%); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
-| Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file. From f453d5b on, main holds release 1.2's work: the ECO stage split by pass (same database as release 1.1, run on r18's base), the partition's new hold repair (runs r20, r21), and the top's projected trunk-share gate (runs r22, r23) |
+| Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file. From f453d5b on, main holds release 1.2's work: the ECO stage split by pass (same database as release 1.1, run on r18's base), the partition's new hold repair (runs r20, r21), and the top's projected trunk-share gate (runs r22, r23); release 1.2 is 0c43a4b (run r24) |
 
 ## Release 1.0
 
@@ -101,44 +112,44 @@ signoff/pending is a fault of the sign-off command.
 ## Targets and measured results
 
 The table gives each target of the specification against the latest
-measurement, with the commit and run that produced it. Run r18 is the
-release build of commit 861dd14 (runs/r18_release.rst); release 1.0's
-figures are in runs/r12_release.rst.
+measurement, with the commit and run that produced it. Run r24 is the
+release build of release 1.2 (runs/r24_release.rst); release 1.1's figures
+are in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | 861dd14, r18 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | 861dd14, r18 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 861dd14, r18 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items | 861dd14, r18 sign-off | met |
-| Coverage, lines and branches | 90% | passed | 861dd14, r18 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 861dd14, r18 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 861dd14, r18 | met |
-| slough_eq sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 861dd14, r18 | met |
-| Setup and hold, eq_part, every mode and corner | met | setup +12.6 ps at SS, hold +16.9 ps at FF | 861dd14, r18 | met |
-| Setup and hold, top, every mode and corner | met | setup +16.4 ps at SS, hold +4.0 ps (shift, FF) (sign-off) | 861dd14, r18 | met |
-| Flat timing across the hierarchy, every mode and corner | met | SS func setup +16.4 ps, hold +35.4 ps; FF hold +6.0 ps (func), +4.0 ps (shift) | 861dd14, r18 own check | met |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner | 861dd14, r18 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.8 ps, top 52.8 ps, both at SS (own check) | 861dd14, r18 | met |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.97%, 1.61% together | 861dd14, r18 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 26.9 ps worst path at SS (own check, extracted) | 861dd14, r18 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 36.8 ps (clk_core) | 861dd14, r18 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 332 to 349 ps to the pins, 235 ps mean and 260 ps worst inside | 861dd14, r18 own check | met |
-| Clock trunks on trunk layers | at least 95% | eq_part 96.8% on M5 and M6; top 95.0% on M6 and M7 (102 nets above the leaf level; 71.1% in release 1.0) | 861dd14, r18 own check | met, the top with no margin |
-| SLVT share | at most 35% of cells | eq_part 16.9%, top 17.9% | 861dd14, r18 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 46,138 placed | 861dd14, r18 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 25,210 placed | 861dd14, r18 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | 861dd14, r18 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 861dd14, r18 | met |
-| DRC and LVS | clean | both levels passed | 861dd14, r18 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 861dd14, r18 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | 0c43a4b, r24 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | 0c43a4b, r24 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 0c43a4b, r24 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items | 0c43a4b, r24 sign-off | met |
+| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.3% and 97.1% | 0c43a4b, r24 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 0c43a4b, r24 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 0c43a4b, r24 | met |
+| slough_eq sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 0c43a4b, r24 | met |
+| Setup and hold, eq_part, every mode and corner | met | setup +18.3 ps at SS, hold +5.8 ps at FF | 0c43a4b, r24 | met |
+| Setup and hold, top, every mode and corner | met | setup +15.8 ps at SS, hold +4.1 ps (shift, FF) (sign-off) | 0c43a4b, r24 | met |
+| Flat timing across the hierarchy, every mode and corner | met | SS func setup +15.8 ps, hold +22.4 ps; FF hold +4.9 ps (func), +4.1 ps (shift) | 0c43a4b, r24 own check | met |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner | 0c43a4b, r24 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.8 ps, top 52.5 ps, both at SS (own check) | 0c43a4b, r24 | met |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96%, 1.60% together | 0c43a4b, r24 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 26.0 ps worst path at SS (own check, extracted) | 0c43a4b, r24 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 35.9 ps (clk_core) | 0c43a4b, r24 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 323.9 to 335.2 ps to the pins, 232.5 to 234.8 ps mean and 259.2 ps worst inside | 0c43a4b, r24 own check | met |
+| Clock trunks on trunk layers | at least 95% | eq_part 96.6% on M5 and M6; top 95.3% on M6 and M7 (102 nets above the leaf level; 95.0% in release 1.1, 71.1% in release 1.0) | 0c43a4b, r24 own check | met, the top with 0.3 points of margin |
+| SLVT share | at most 35% of cells | eq_part 19.1%, top 17.9% | 0c43a4b, r24 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 40,847 placed | 0c43a4b, r24 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 25,225 placed | 0c43a4b, r24 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | 0c43a4b, r24 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 0c43a4b, r24 | met |
+| DRC and LVS | clean | both levels passed | 0c43a4b, r24 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 0c43a4b, r24 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
 signoff/pending is empty since release 1.1: its last row, the top's
 trunk-layer share, passed in run r18. What stays open without failing a
-limit is listed in the release table above and in runs/r18_release.rst.
+limit is listed in the release tables above and in runs/r24_release.rst.
 No item was ever a fault of the sign-off command: equiv and rtl pass since
 the partitions' rewired scan_in pins are held under `[[inserted]]`.
 
