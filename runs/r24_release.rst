@@ -99,10 +99,15 @@ and all twelve nets at 98.2% or more.
 Sign-off
 ========
 
+The last make's runs, and the release runs beside and after it, ended:
+
 .. code-block:: text
 
-   SIGNOFF PASS eq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS slough_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make signoff            SIGNOFF PASS eq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff            SIGNOFF PASS slough_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   --release, eq_part      SIGNOFF PASS eq_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   --record, slough_eq     SIGNOFF PASS slough_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   --release, slough_eq    SIGNOFF PASS slough_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
