@@ -215,7 +215,7 @@ chip must meet the following conditions in operation.
 
 - ``line_strobe`` leads the first valid beat of a line by at least 8 clk_core cycles.
 - Two valid beats in consecutive cycles have beat numbers of opposite parity, so beat 0 of a line never follows an even beat in the cycle before (interface specification, section 1.2).
-- ``frame_strobe`` comes no sooner than 32,000 clk_core cycles after the one that started a pass, because a strobe during a pass is ignored and only sets ``STATUS.OVERRUN``. A regular pass with the stream idle takes 24,655 cycles, and beats during a pass lengthen it.
+- ``frame_strobe`` comes no sooner than 32,000 clk_core cycles after the one that started a pass, because a strobe during a pass is ignored and only sets ``STATUS.OVERRUN``. A regular pass with the stream idle and no indirect operation takes at most 24,655 cycles (specification, section 2.9), and beats and indirect operations during a pass lengthen it.
 - ``APPLY`` is written at least 8 clk_apb cycles before the ``frame_strobe`` that is to load it, in the frame gap when no line runs.
 - The block has no backpressure, so the beamformer takes every output beat in the cycle it appears, 16 clk_core cycles after its input beat.
 

@@ -514,10 +514,16 @@ the routed top of run r06.
 The engine is pipelined in three stages: energy read and divide, centroid to
 weight, and target issue. The slowest stage, target issue, takes about 24
 cycles per channel-zone, which gives a full pass of 24,655 cycles against the
-32,000 required. A regular pass with the stream idle and every channel-zone
-above ``EMIN`` takes exactly that long, and the bench checks it in
-``test=update`` and ``test=workload``. If beats arrive during a pass, the FIR
-keeps priority and the pass stalls on credits; no command is lost.
+32,000 required.
+
+A regular pass with the stream idle, no indirect operation and no
+channel-zone skipped (every ``E0`` at or above ``EMIN``) takes 24,655 cycles,
+or 12 to 13 fewer when the first channel-zone's ratio needs no division
+(``E1 = 0`` or ``|E1| >= E0``). The bench checks it in ``test=update`` and
+``test=workload``. Skipped channel-zones shorten a pass. Beats and indirect
+operations during a pass lengthen it, because the FIR keeps priority and the
+pass stalls on credits, and an indirect operation is served between two
+channel-zones. No command is lost.
 
 3. Clocks, resets and modes
 ===========================
