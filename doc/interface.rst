@@ -225,12 +225,13 @@ cycles after the load. Loads are meant for the frame gap, when no line runs.
 The register file is an APB4 slave on ``clk_apb``. Every access completes with
 no wait state (``apb_ready`` high in the first access cycle), except a write to
 ``IND_CMD``, which holds ``apb_ready`` low until the core has done the
-operation. ``apb_rdata`` is valid when ``apb_ready`` is high in a read; a read
-that ends with an error returns zero. Writes honour ``apb_strb`` byte by byte,
-except that a write to ``APPLY`` or ``IND_CMD`` needs byte 0 enabled and
-otherwise ends with an error and does nothing. ``apb_prot`` is accepted with
-any value. A read of a write-only register ends without error and returns
-zero.
+operation. A write takes effect, and a read takes its value, at the clk_apb
+edge that samples the setup phase. ``apb_rdata`` is valid when ``apb_ready``
+is high in a read; a read that ends with an error returns zero. Writes honour
+``apb_strb`` byte by byte, except that a write to ``APPLY`` or ``IND_CMD``
+needs byte 0 enabled and otherwise ends with an error and does nothing.
+``apb_prot`` is accepted with any value. A read of a write-only register ends
+without error and returns zero.
 
 An access ends with ``apb_slverr`` high, and changes nothing, in the following
 cases:
@@ -239,8 +240,11 @@ cases:
 - a write to a read-only register,
 - a write to a shadowed register, or to ``APPLY``, while ``STATUS.APPLY_PENDING`` is 1,
 - a write to ``APPLY`` or ``IND_CMD`` while ``STATUS.CORE_RESET`` is 1,
-- an ``IND_CMD`` with an unused op code,
-- an ``IND_CMD`` during which the core enters reset (the access then ends within 4 clk_apb cycles of the core reset).
+- an ``IND_CMD`` with an unused op code.
+
+An ``IND_CMD`` during which the core enters reset also ends with
+``apb_slverr`` high, within 4 clk_apb cycles of the core reset. Its
+``IND_CMD`` fields are kept, and a TAP_WR may or may not have been done.
 
 2.2 Register map
 ----------------
