@@ -378,20 +378,34 @@ read as zero. All reset values are zero, except ``ID``.
      - 31:0
      - read result, bits 63:32
 
-``apb_irq`` is high while ``(STATUS & IRQ_ENABLE) != 0``. ``PASS_BUSY`` and
-``CORE_RESET`` come through a synchronizer and trail the core by up to three
-clk_apb cycles.
+``apb_irq`` is high while ``(STATUS & IRQ_ENABLE) != 0``. A ``PASS_DONE`` or
+``OVERRUN`` event in the same cycle as a write that clears it leaves the bit
+set.
 
 ``PASS_CYCLES`` counts clk_core edges from the edge that samples the starting
 ``frame_strobe`` to the edge at which the engine registers the last credit of
-the pass, which the partition returns once the last tap step is written. A
-pass counts as running from the edge after its starting ``frame_strobe``, so a
-strobe in the next cycle already sets ``OVERRUN``. A ``PASS_DONE`` or
-``OVERRUN`` event in the same cycle as a write that clears it leaves the bit
-set.
-``PASS_CYCLES``, ``SKIP_COUNT`` and ``PASS_DONE`` change together, within
-three clk_apb cycles after the end of the pass. ``PASS_CYCLES`` saturates at
-65,535.
+the pass, which the partition returns once the last tap step is written. It
+saturates at 65,535. The pass is running from the edge after the starting
+edge up to and including that last edge. A ``frame_strobe`` sampled at any
+edge from the starting edge plus 1 to the starting edge plus ``PASS_CYCLES``
+therefore sets ``OVERRUN``, and one sampled at the next edge acts as outside
+a pass (section 1.3).
+
+The table below gives when each status bit follows the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Change
+   * - ``PASS_BUSY``, ``CORE_RESET``
+     - trail the core by up to three clk_apb cycles
+   * - ``APPLY_PENDING``
+     - falls within six clk_apb cycles after the ``frame_strobe`` that loads the configuration
+   * - ``OVERRUN``
+     - is set within three clk_core cycles and three clk_apb cycles after the ``frame_strobe`` that causes it, unless the report of an earlier ``OVERRUN`` is still in progress
+   * - ``PASS_DONE``, with ``PASS_CYCLES`` and ``SKIP_COUNT``
+     - change together, within three clk_apb cycles after the end of the pass
 
 2.3 Indirect access
 -------------------
