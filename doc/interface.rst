@@ -212,9 +212,11 @@ starts, a load pass if ``CTRL.LOAD_PASS`` is 1 and a regular pass otherwise. A
 ``ESHIFT`` and ``KT`` reach the partitions within 24 cycles of the load. The
 depth-zone timing computes the zone and fraction of a period during the period
 before it, so a load in period ``d`` of a line takes effect from period
-``d + 2``, and period ``d + 1`` may use the old or the new values. A load
-applies in full to every line whose ``line_strobe`` is sampled at least 24
-cycles after the load. Loads are meant for the frame gap, when no line runs.
+``d + 2``, and period ``d + 1`` may use the old or the new values. For a load
+between a ``line_strobe`` and the line's first beat, periods 0 and 1 may use
+the old or the new values, and later periods use the new. A load applies in
+full to every line whose ``line_strobe`` is sampled at least 24 cycles after
+the load. Loads are meant for the frame gap, when no line runs.
 
 2. APB registers
 ================
@@ -433,17 +435,18 @@ the operation is done.
      - unused
      - ends with an error
 
-An indirect operation during a pass is served between two channel-zones of
-the pass, so it may wait for one channel-zone's engine time. An indirect read
-goes before the next channel-zone's read-and-clear. A TAP_WR goes through the
-partition's target buffer and waits for its credit, like a tap step, and goes
-before the next TGT sequence once it holds the credit. While beats arrive in
-every cycle, a TAP_RD or TAP_WR waits until the stream leaves a gap, and
-``apb_ready`` stays low until then. A TAP_WR is done, and
-its ``IND_CMD`` write ends, when the partition's credit for it returns.
-``IND_CMD`` bytes whose strobe is low keep the fields of the previous
-``IND_CMD``. A TAP_RD of a channel-zone whose tap step is being written returns the
-old or the new tap.
+An indirect operation during a pass is served between two channel-zones of the
+pass, so it may wait for one channel-zone's engine time. With the stream idle,
+in a pass or not, an ``IND_CMD`` write ends within 20 clk_apb cycles after its
+setup phase. An indirect read goes before the next channel-zone's
+read-and-clear. A TAP_WR goes through the partition's target buffer and waits
+for its credit, like a tap step, and goes before the next TGT sequence once it
+holds the credit. While beats arrive in every cycle, a TAP_RD or TAP_WR waits
+until the stream leaves a gap, and ``apb_ready`` stays low until then. A
+TAP_WR is done, and its ``IND_CMD`` write ends, when the partition's credit
+for it returns. ``IND_CMD`` bytes whose strobe is low keep the fields of the
+previous ``IND_CMD``. A TAP_RD of a channel-zone whose tap step is being
+written returns the old or the new tap.
 
 3. Ordering rules
 =================
@@ -496,13 +499,14 @@ the first period after it is flagged, and the depth is 0.
 
 When ``rst_core_n`` falls, the core flops are reset from the third clk_core
 edge after the fall, so ``out_valid`` and ``out_data`` are zero from then
-until results of beats accepted after release appear. A running pass is
-abandoned, and the core's shadow configuration returns to zero (updates off).
-Memory contents (taps, energy words, history) are kept. The APB side sees
-``STATUS.CORE_RESET``, drops ``STATUS.APPLY_PENDING`` (the request is
-cancelled), ends an indirect access with an error, and ends every write to
-``APPLY`` or ``IND_CMD`` with an error until the core has left reset. The APB
-registers keep their values.
+until results of beats accepted after release appear. Beats presented in the
+16 cycles before the third edge may lose their energy terms, as they lose
+their outputs. A running pass is abandoned, and the core's shadow
+configuration returns to zero (updates off). Memory contents (taps, energy
+words, history) are kept. The APB side sees ``STATUS.CORE_RESET``, drops
+``STATUS.APPLY_PENDING`` (the request is cancelled), ends an indirect access
+with an error, and ends every write to ``APPLY`` or ``IND_CMD`` with an error
+until the core has left reset. The APB registers keep their values.
 
 The minimum low time of ``rst_core_n`` is 8 cycles of clk_core and 4 cycles of
 clk_apb, whichever is longer.
@@ -523,8 +527,9 @@ registers, ``IND_WDATA`` and the ``IND_CMD`` fields are cleared one clk_apb
 edge after the other registers, so that the core sees the reset before the
 data it may be loading changes. A ``PASS_DONE`` or ``OVERRUN`` event while the
 APB side is in reset is reported after the reset, and one whose report is in
-progress when the reset asserts is dropped. An indirect access in the core
-completes there and its result is dropped. The core keeps its shadow
+progress when the reset asserts is dropped. An event within three clk_core
+cycles after ``rst_apb_n`` falls may be dropped as well. An indirect access in
+the core completes there and its result is dropped. The core keeps its shadow
 configuration, and the stream and any pass go on.
 
 The minimum low time of ``rst_apb_n`` is 4 cycles of clk_apb.
