@@ -13,11 +13,9 @@ register map in section 2. The hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode) are written by ``make
 handoff`` from the routed databases.
 
-Figures marked r06 come from the signed-off partition of run r06, those
-marked r11 from the signed-off top of run r11 (commit 4210081), and those
-marked r07 from the earlier routed top of run r07, whose pins and chains r11
-keeps. Release 1.0 is not yet declared, and its run will replace these
-figures.
+The figures are those of release 1.2, commit 0c43a4b, signed off at both
+levels in run r24. Only the pins of section 2 and the scan chains of
+section 8 are read from an earlier run, r07.
 
 1. Placement
 ============
@@ -56,6 +54,7 @@ straight from the north and south without running along the block.
 Every signal pin is a 0.024 x 0.240 um shape that ends on the die edge,
 centred on a routing track. The table below gives the pins by edge, as placed
 by ``flow/slough_eq/pins.tcl`` and read from the routed DEF of run r07.
+Release 1.2 places them with the same script.
 
 .. list-table::
    :header-rows: 1
@@ -118,36 +117,23 @@ block's port registers, not from its clock pin. The chip's clock must
 therefore reach the block's ``clk_core`` pin earlier than the AFE and
 beamformer interface registers by the block's insertion to its port
 registers, and any difference left over is taken from the 400 ps budgets.
-The table below gives the insertion figures that the chip's clock tree must
-match.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - TT
-     - FF
-   * - clk_core pin to the mean of the clk_core port registers (r11)
-     - 555 ps
-     - 447 ps
-     - 398 ps
-   * - clk_apb pin to the mean of the clk_apb port registers (r11)
-     - 206 ps
-     - 155 ps
-     - 132 ps
-
-Each figure is measured in OpenSTA on the routed database of the release,
-with its extracted parasitics and, at SS, the derates of the specification's
-section 4.1. The arrival of the rising clock edge is read at every register
-behind ``in_valid``, ``in_data``, ``line_strobe`` and ``frame_strobe`` and in
-front of ``out_valid`` and ``out_data``, each taken midway between its early
-and late value. The figure is the mean of these arrivals. It is the same
-reference that the SDC takes for its port delays through
-``at_mean_arrival``, which names the port register nearest that mean. The
-clock tree paths of the hand-off Liberty give the earliest and latest sink
+The insertion to the port registers is measured in OpenSTA on the routed
+database of the release, with its extracted parasitics and, at SS, the derates
+of the specification's section 4.1. The arrival of the rising clock edge is
+read at every register behind ``in_valid``, ``in_data``, ``line_strobe`` and
+``frame_strobe`` and in front of ``out_valid`` and ``out_data``, each taken
+midway between its early and late value. The figure is the mean of these
+arrivals. It is the same reference that the SDC takes for its port delays
+through ``at_mean_arrival``, which names the port register nearest that mean.
+The clock tree paths of the hand-off Liberty give the earliest and latest sink
 of each clock without derates, so they bound this figure but do not replace
 it.
+
+The insertion of release 1.2 has not yet been read in this way from the
+routed database of run r24, so this section gives no figure for it (section
+10). In run r24's sign-off, the clk_core port registers lie at most 35.9 ps
+from their mean.
 
 4. Port timing
 ==============
@@ -286,7 +272,9 @@ rail.
 The chip's grid must connect to every strap of both rails. The current per
 rail follows from the sign-off power at TT (0.7 V), which rests on the
 bench workload's activity and the specification's SRAM figures, so it is an
-estimate. The table below gives it.
+estimate. The table below gives it for run r24. The top's sign-off counts
+each partition at its own sign-off figure, so the top's own logic is the
+whole block less eight partitions.
 
 .. list-table::
    :header-rows: 1
@@ -294,15 +282,15 @@ estimate. The table below gives it.
    * - Part
      - Power
      - Current per rail
-   * - Whole block (r07)
-     - 425.55 mW
-     - 608 mA, 7.4 mA per strap
-   * - Each partition (r06)
-     - 52.11 mW
+   * - Whole block
+     - 420.18 mW
+     - 600 mA, 7.3 mA per strap
+   * - Each partition
+     - 51.95 mW
      - 74 mA
-   * - Top's own logic (r07)
-     - 8.67 mW
-     - 12 mA
+   * - Top's own logic
+     - 4.58 mW
+     - 7 mA
 
 7.1 Static drop
 ---------------
@@ -324,15 +312,15 @@ shares.
    * - Top, M9 pins to the partition pins and the top's cells
      - 1.5%
      - 10.5 mV
-     - 0.97% VDD, 0.81% VSS (r11)
+     - 0.96%, worst rail (r24)
    * - Partition, its M6 pins to its cells
      - 1.5%
      - 10.5 mV
-     - 0.64% (r06)
+     - 0.64%, worst rail (r24)
    * - Block, M9 pins to a partition's cells
      - 3%
      - 21 mV
-     - 1.61%
+     - 1.60% (r24, the sum of both levels)
 
 8. Test
 =======
@@ -391,9 +379,12 @@ must meet the following conditions.
 10. Open items
 ==============
 
-The items below stand for the release.
+The items below are open in release 1.2 (commit 0c43a4b, run r24).
 
-- Figures of the release run in place of those of runs r06, r07 and r11.
-- The share of the top's clock wire above the leaf level on M6 and M7: 71.1% against the specification's 95% (run r11).
+- The insertion of section 3.1, from each clock pin to the mean of its port registers, is not yet read from the routed database of run r24.
 - Constraints for the capture cycle (``test_mode`` at 1, ``scan_en`` at 0), which neither mode times.
 - The chip's own share of the static drop ahead of the M9 pins.
+- The top holds 2,571 hold delay cells, 10 over the target of release 1.1's 2,561, and its hold passes use the slow corner's derates.
+- Run r24 built the release in six makes at successive commits from 3422540 to 0c43a4b, each keeping the stages whose inputs' content was unchanged, so no single ``make signoff`` of commit 0c43a4b started from an empty build folder. Every database was built by the code of 0c43a4b.
+- The top's clock wire above the leaf level is 95.3% on M6 and M7, 0.3 points over the specification's 95%. The south leg of channel 4's fork still lies on M5, and nets of the west column's tree on M4 and M5.
+- Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, and the two slew loops of ``flow/slough_eq/eco_slew.tcl``.
