@@ -238,6 +238,17 @@ def timing_report(ctx):
         for side in ("setup", "hold"):
             slack, corner, mode = worst[level][side]
             ctx.key[f"{side}_{level}"] = f"{slack:.1f} ps at {corner} in {mode}"
+    lines += ["", "Insertion in ps from each clock pin of slough_eq to the mean arrival at its port registers",
+              "in func, from the same sessions (mean_clock_arrival with the sign-off derates).", ""]
+    rows = []
+    for clock in ("clk_core", "clk_apb"):
+        row = [clock]
+        for corner in CORNERS:
+            path = ctx.handoff / "reports" / "timing" / f"slough_eq_{corner}_func.rpt"
+            row.append(need(rf"^{clock}_port_registers_ps\s+(-?[\d.]+)\s*$", read(path),
+                            f"{clock} port-register insertion in {path}").group(1))
+        rows.append(row)
+    lines += table(rows, ["clock"] + CORNERS)
     return lines
 
 

@@ -34,12 +34,20 @@ foreach {side check} {max setup min hold} {
 set mode $::env(EQ_HANDOFF_MODE)
 puts "== timing $level $corner $mode $figures"
 
+# Insertion to the port registers
+set insertion {}
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    lappend insertion ${name}_port_registers_ps [format %.1f [mean_clock_arrival $name]]
+}
+puts "== insertion $level $corner $mode $insertion"
+
 set report $::env(EQ_HANDOFF_REPORT)
 set handle [open $report w]
 puts $handle "Timing of $level at $corner in $mode: [file tail $odb_file], [file tail $::env(EQ_HANDOFF_SPEF)], [file tail $::env(EQ_HANDOFF_SDC)]"
 puts $handle ""
-foreach {name value} $figures {
-    puts $handle [format "%-18s %10s" $name $value]
+foreach {name value} [concat $figures $insertion] {
+    puts $handle [format "%-32s %10s" $name $value]
 }
 close $handle
 
