@@ -255,17 +255,23 @@ module eq_cfg_sync (
   // Core side: indirect access
   // =========================================================================
 
-  // An access taken in keeps running when the APB side resets, and its
-  // result is then dropped.
+  // An access taken in keeps running when the APB side resets. Its request
+  // drops, so the access is marked cut and ends with no acknowledge and no
+  // result. A new request is not taken before it ends, because only the
+  // acknowledge of its own access may answer it.
   logic ind_armed;
+  logic ind_cut;
   logic ind_take;
+  logic ind_answer;
 
-  assign ind_take = ind_armed && ind_req_core && !ind_valid && !ind_ack && apb_alive_core;
+  assign ind_take   = ind_armed && ind_req_core && !ind_valid && !ind_ack && apb_alive_core;
+  assign ind_answer = ind_valid && ind_finish && ind_req_core && !ind_cut;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       ind_armed <= 1'b0;
       ind_valid <= 1'b0;
+      ind_cut   <= 1'b0;
       ind_ack   <= 1'b0;
     end else begin
       ind_armed <= ind_armed || !ind_req_core;
@@ -274,7 +280,12 @@ module eq_cfg_sync (
       end else if (ind_finish) begin
         ind_valid <= 1'b0;
       end
-      ind_ack <= (ind_valid && ind_finish) || (ind_ack && ind_req_core);
+      if (ind_finish) begin
+        ind_cut <= 1'b0;
+      end else if (ind_valid && !ind_req_core) begin
+        ind_cut <= 1'b1;
+      end
+      ind_ack <= ind_answer || (ind_ack && ind_req_core);
     end
   end
 
@@ -292,7 +303,7 @@ module eq_cfg_sync (
   // The result has no reset, so a core reset cannot change it under a
   // pending acknowledge.
   always_ff @(posedge clk_core) begin
-    if (ind_finish) begin
+    if (ind_answer) begin
       ind_result <= ind_rdata;
     end
   end
