@@ -82,13 +82,16 @@ module eq_depth (
   // two in the stream controller put a new line on the beat sampled eight
   // edges after the strobe, so a stage added here must be taken out there.
 
-  logic       issue_q;
-  logic       compare_valid;
-  logic       compare_line;
-  logic [6:0] above;
-  logic       zone_valid;
-  logic       zone_line;
-  logic [2:0] zone;
+  logic             issue_q;
+  logic             compare_valid;
+  logic             compare_line;
+  logic [6:0]       above;
+  logic [6:0][11:0] step_table;
+  logic [2:0]       zone_count;
+  logic             zone_valid;
+  logic             zone_line;
+  logic [2:0]       zone;
+  logic [11:0]      step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,19 +105,25 @@ module eq_depth (
     end
   end
 
-  // Zone start compares
+  // The step table is taken at the edge of the zone start compares, so that
+  // a shadow load between the compare and the step lookup cannot give a
+  // period the zone of one layout and the step of the other.
   always_ff @(posedge clk) begin
     compare_line <= issue_line;
+    step_table   <= frac_step;
     for (int k = 0; k < 7; k++) begin
       above[k] <= depth >= zone_start[k];
     end
   end
 
   // Zone is the count of starts passed
+  assign zone_count = 3'(above[0]) + 3'(above[1]) + 3'(above[2]) + 3'(above[3])
+                    + 3'(above[4]) + 3'(above[5]) + 3'(above[6]);
+
   always_ff @(posedge clk) begin
     zone_line <= compare_line;
-    zone      <= 3'(above[0]) + 3'(above[1]) + 3'(above[2]) + 3'(above[3])
-               + 3'(above[4]) + 3'(above[5]) + 3'(above[6]);
+    zone      <= zone_count;
+    step      <= (zone_count == ZONE_LAST) ? 12'd0 : step_table[zone_count];
   end
 
   // =========================================================================
@@ -123,12 +132,10 @@ module eq_depth (
 
   logic [2:0]  zone_prev;
   logic [11:0] acc;
-  logic [11:0] step;
   logic [12:0] acc_sum;
   logic        acc_valid;
   logic        acc_line;
 
-  assign step    = (zone == ZONE_LAST) ? 12'd0 : frac_step[zone];
   assign acc_sum = {1'b0, acc} + {1'b0, step};
 
   always_ff @(posedge clk) begin
