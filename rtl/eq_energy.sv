@@ -126,9 +126,16 @@ module eq_energy
   logic [1:0][PRODUCT_W-1:0] product_sum;
   logic [1:0][PRODUCT_W-1:0] product_carry;
 
+  // Each term keeps the ESHIFT of its rounding offset down to E10, because
+  // a CFG load can land between E7 and E10.
+  logic [9:7][3:0] shift;
+
   always_ff @(posedge clk_pipe) begin
     product_sum   <= product_sum_next;
     product_carry <= product_carry_next;
+    shift[7]      <= eshift;
+    shift[8]      <= shift[7];
+    shift[9]      <= shift[8];
   end
 
   // ===========================================================================
@@ -164,8 +171,8 @@ module eq_energy
   // ===========================================================================
 
   always_ff @(posedge clk_pipe) begin
-    term0 <= product[0] >> eshift;
-    term1 <= PRODUCT_W'(signed'(product[1]) >>> eshift);
+    term0 <= product[0] >> shift[9];
+    term1 <= PRODUCT_W'(signed'(product[1]) >>> shift[9]);
   end
 
   // ===========================================================================
