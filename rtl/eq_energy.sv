@@ -202,6 +202,12 @@ module eq_energy
   logic        accumulate;
   logic [63:0] accumulated;
   logic [63:0] accumulate_mask;
+  logic        bypass_hit;
+  logic        bypass_sums;
+  logic        bypass_frozen;
+  logic        bypass_centroid;
+  logic [63:0] bypass_data;
+  logic [63:0] bypass_select;
 
   assign op_reads  = op_kind == OP_ERC || op_kind == OP_ERD;
   assign op_writes = op_kind == OP_ERC || op_kind == OP_SWR || op_kind == OP_EINIT;
@@ -235,8 +241,31 @@ module eq_energy
     .wr_mask (wr_mask)
   );
 
+  // Write-to-read bypass
+  // Two samples of one slot can be two cycles apart across a line start, and
+  // then the second read lands at the edge of the first write, where the
+  // macro returns the old word. The write is registered and merged into the
+  // read data one edge later, by field, since every write mask covers whole
+  // fields. The read of an ERC keeps the old word.
+  assign bypass_hit = rd_en && wr_en && rd_addr == wr_addr && !(op_issue && op_reads);
+
   always_ff @(posedge clk_pipe) begin
-    word <= rd_data;
+    bypass_sums     <= bypass_hit && wr_mask[E0_LSB];
+    bypass_frozen   <= bypass_hit && wr_mask[FROZEN_BIT];
+    bypass_centroid <= bypass_hit && wr_mask[S_LSB];
+    bypass_data     <= wr_data;
+  end
+
+  always_comb begin
+    bypass_select                    = '0;
+    bypass_select[E0_LSB +: E0_W]    = {E0_W{bypass_sums}};
+    bypass_select[E1_LSB +: E1_W]    = {E1_W{bypass_sums}};
+    bypass_select[FROZEN_BIT]        = bypass_frozen;
+    bypass_select[S_LSB +: S_W]      = {S_W{bypass_centroid}};
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    word <= (rd_data & ~bypass_select) | (bypass_data & bypass_select);
   end
 
   // ===========================================================================
