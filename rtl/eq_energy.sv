@@ -13,6 +13,7 @@ module eq_energy
   // Stream tag at the partition input register
   input  logic [3:0]          slot,
   input  logic [2:0]          zone,
+  input  logic                stage7_valid,
   input  logic                stage8_valid,
   input  logic                stage9_valid,
   input  logic                stage10_valid,
@@ -181,7 +182,10 @@ module eq_energy
 
   // Accumulation reads at E9 and writes at E11. An engine operation takes a
   // cycle in which neither port is busy and no accumulation to its word sits
-  // between read and write.
+  // between read and write. It also waits for an accumulation to its word
+  // that reads at the next edge, because the first ERC of a pass could act
+  // at the sixth edge after the frame strobe's, one edge before the read of
+  // a beat presented in the cycle before the strobe.
   logic           op_pending;
   logic [2:0]     op_kind;
   logic [6:0]     op_address;
@@ -211,7 +215,9 @@ module eq_energy
 
   assign op_reads  = op_kind == OP_ERC || op_kind == OP_ERD;
   assign op_writes = op_kind == OP_ERC || op_kind == OP_SWR || op_kind == OP_EINIT;
-  assign op_issue  = op_pending && !stage8_valid && !stage10_valid && !(stage9_valid && address[9] == op_address);
+  assign op_issue  = op_pending && !stage8_valid && !stage10_valid
+                  && !(stage7_valid && address[7] == op_address)
+                  && !(stage9_valid && address[9] == op_address);
 
   assign rd_en   = stage8_valid || (op_issue && op_reads);
   assign rd_addr = stage8_valid ? address[8] : op_address;

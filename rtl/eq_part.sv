@@ -226,6 +226,7 @@ module eq_part
     .eshift        (eshift),
     .slot          (slot),
     .zone          (in_zone_q),
+    .stage7_valid  (stage_valid[7]),
     .stage8_valid  (stage_valid[8]),
     .stage9_valid  (stage_valid[9]),
     .stage10_valid (stage_valid[10]),
