@@ -28,6 +28,7 @@ module eq_energy
   input  logic [40:0]         payload,
   output logic                read_valid,
   output logic [63:0]         read_data,
+  output logic                write_done,
   output logic                active
 );
 
@@ -315,10 +316,12 @@ module eq_energy
       op_pending     <= 1'b0;
       op_read_issued <= 1'b0;
       read_valid     <= 1'b0;
+      write_done     <= 1'b0;
     end else begin
       op_pending     <= op_request || (op_pending && !op_issue);
       op_read_issued <= op_issue && op_reads;
       read_valid     <= op_read_issued;
+      write_done     <= op_issue && !op_reads;
     end
   end
 

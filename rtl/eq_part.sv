@@ -171,6 +171,7 @@ module eq_part
   logic [TAP_W-1:0]              trd_tap;
   logic                          energy_valid;
   logic [63:0]                   energy_data;
+  logic                          energy_done;
 
   eq_history u_history (
     .clk          (clk_core),
@@ -237,6 +238,7 @@ module eq_part
     .payload       (payload),
     .read_valid    (energy_valid),
     .read_data     (energy_data),
+    .write_done    (energy_done),
     .active        (energy_active)
   );
 
@@ -245,7 +247,8 @@ module eq_part
   // ===========================================================================
 
   // Returns from the east pass first. A local return waits in its hold
-  // register for a cycle in which none arrives.
+  // register for a cycle in which none arrives. An energy credit reports an
+  // SWR or EINIT done, so that the engine can send the next energy command.
   logic             ret_valid_q;
   logic [RET_W-2:0] ret_data_q;
   logic             local_read;
@@ -253,8 +256,10 @@ module eq_part
   logic             read_pending;
   logic [63:0]      read_hold;
   logic             credit_pending;
+  logic             energy_pending;
   logic             insert_read;
   logic             insert_credit;
+  logic             insert_energy;
   logic             ret_out_valid;
   logic [RET_W-2:0] ret_out_data;
 
@@ -262,6 +267,7 @@ module eq_part
   assign local_data    = energy_valid ? energy_data : 64'(signed'(trd_tap));
   assign insert_read   = !ret_valid_q && read_pending;
   assign insert_credit = !ret_valid_q && !read_pending && credit_pending;
+  assign insert_energy = !ret_valid_q && !read_pending && !credit_pending && energy_pending;
 
   always_ff @(posedge clk_core) begin
     ret_data_q <= ret_in[RET_W-2:0];
@@ -274,19 +280,23 @@ module eq_part
       ret_valid_q    <= 1'b0;
       read_pending   <= 1'b0;
       credit_pending <= 1'b0;
+      energy_pending <= 1'b0;
       ret_out_valid  <= 1'b0;
       ret_out_data   <= '0;
     end else begin
       ret_valid_q    <= ret_in[RET_W-1];
       read_pending   <= local_read || (read_pending && !insert_read);
       credit_pending <= credit || (credit_pending && !insert_credit);
-      ret_out_valid  <= ret_valid_q || read_pending || credit_pending;
+      energy_pending <= energy_done || (energy_pending && !insert_energy);
+      ret_out_valid  <= ret_valid_q || read_pending || credit_pending || energy_pending;
       if (ret_valid_q)
         ret_out_data <= ret_data_q;
       else if (insert_read)
         ret_out_data <= {1'b0, read_hold};
       else if (insert_credit)
         ret_out_data <= {1'b1, 61'd0, part_id_q};
+      else if (insert_energy)
+        ret_out_data <= {1'b1, 60'd0, 1'b1, part_id_q};
       else
         ret_out_data <= '0;
     end
@@ -324,7 +334,8 @@ module eq_part
       assert (!(energy_valid && trd_valid));
       assert (!(local_read && read_pending && !insert_read));
       assert (!(credit && credit_pending && !insert_credit));
-      assert (!(ret_valid_q && (insert_read || insert_credit)));
+      assert (!(energy_done && energy_pending && !insert_energy));
+      assert (!(ret_valid_q && (insert_read || insert_credit || insert_energy)));
     end
   end
 

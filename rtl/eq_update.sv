@@ -66,6 +66,7 @@ module eq_update
   logic        ret_credit;
   logic [63:0] ret_word;
   logic        ret_is_credit;
+  logic        ret_is_energy;
   logic        ret_is_data;
   logic [2:0]  ret_part;
 
@@ -82,7 +83,8 @@ module eq_update
     ret_word   <= ret_in[63:0];
   end
 
-  assign ret_is_credit = ret_valid && ret_credit;
+  assign ret_is_credit = ret_valid && ret_credit && !ret_word[3];
+  assign ret_is_energy = ret_valid && ret_credit && ret_word[3];
   assign ret_is_data   = ret_valid && !ret_credit;
   assign ret_part      = ret_word[2:0];
 
@@ -158,12 +160,15 @@ module eq_update
   // =========================================================================
 
   logic [PARTS-1:0] credit;
+  logic [PARTS-1:0] energy_busy;
   logic             ind_issued;
   logic             ind_write_wait;
   logic             read_grant;
   logic             read_indirect;
   logic             read_out;
   logic             read_is_ind;
+  logic             read_out_energy;
+  logic [2:0]       read_out_part;
   logic             take_zone;
   logic             take_ind;
   logic [2:0]       take_part;
@@ -213,7 +218,7 @@ module eq_update
   // credit that the engine gave away.
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && ret_valid) begin
-      assert (ret_credit ? !credit[ret_part] : read_out);
+      assert (ret_credit ? (ret_word[3] ? energy_busy[ret_part] : !credit[ret_part]) : read_out);
     end
   end
 
@@ -226,6 +231,10 @@ module eq_update
   logic [10:0] read_index;
   logic [9:0]  read_zone;
   logic        read_request;
+  logic        read_energy;
+  logic [2:0]  read_part;
+  logic        read_held;
+  logic        read_ready;
   logic        pass_read;
   logic        held_full;
   logic [23:0] held_e0;
@@ -238,6 +247,10 @@ module eq_update
   assign read_indirect = ind_valid && ind_op != IND_TAP_WR && !ind_issued;
   assign pass_read     = pass_busy && !pass_load && !read_index[10] && (!held_full || divide_take);
   assign read_request  = !read_out && (read_indirect || pass_read);
+  assign read_energy   = !read_indirect || ind_op != IND_TAP_RD;
+  assign read_part     = read_indirect ? ind_part : read_index[2:0];
+  assign read_held     = read_energy && energy_busy[read_part];
+  assign read_ready    = read_request && !read_held;
 
   always_comb begin
     read_cmd = '0;
@@ -292,8 +305,10 @@ module eq_update
 
   always_ff @(posedge engine_clk) begin
     if (read_grant) begin
-      read_is_ind <= read_indirect;
-      read_zone   <= read_index[9:0];
+      read_is_ind     <= read_indirect;
+      read_out_energy <= read_energy;
+      read_out_part   <= read_part;
+      read_zone       <= read_index[9:0];
     end
     if (ret_is_data && read_out && !read_is_ind) begin
       held_e0   <= ret_word[E0_LSB +: E0_W];
@@ -731,14 +746,49 @@ module eq_update
   end
 
   // =========================================================================
+  // Energy commands in the partitions
+  // =========================================================================
+
+  // A partition holds one energy command (ERC, ERD, SWR, EINIT) and may wait
+  // any number of cycles for a free memory cycle while beats arrive. Its next
+  // one is sent only once the read data or the energy credit of the last one
+  // is back.
+  logic energy_tail;
+  logic tail_held;
+
+  assign energy_tail = target_state == TGT_TAIL;
+  assign tail_held   = energy_tail && energy_busy[zone_index[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_busy <= '0;
+    end else begin
+      if (ret_is_data && read_out_energy) begin
+        energy_busy[read_out_part] <= 1'b0;
+      end
+      if (ret_is_energy) begin
+        energy_busy[ret_part] <= 1'b0;
+      end
+      if (read_grant && read_energy) begin
+        energy_busy[read_part] <= 1'b1;
+      end
+      if (target_grant && energy_tail) begin
+        energy_busy[zone_index[2:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // =========================================================================
   // Command issue
   // =========================================================================
 
   // CFG goes first so that ESHIFT and KT reach every partition promptly,
-  // then the single read, which sets the pace of a regular pass.
+  // then the single read, which sets the pace of a regular pass. A read or
+  // a tail that waits for its partition's last energy command lets the
+  // other requests go.
   assign cfg_grant    = cfg_pending;
-  assign read_grant   = read_request && !cfg_pending;
-  assign target_grant = target_request && !cfg_pending && !read_request;
+  assign read_grant   = read_ready && !cfg_pending;
+  assign target_grant = target_request && !tail_held && !cfg_pending && !read_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
