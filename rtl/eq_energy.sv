@@ -13,6 +13,7 @@ module eq_energy
   // Stream tag at the partition input register
   input  logic [3:0]          slot,
   input  logic [2:0]          zone,
+  input  logic                stage7_valid,
   input  logic                stage8_valid,
   input  logic                stage9_valid,
   input  logic                stage10_valid,
@@ -27,6 +28,7 @@ module eq_energy
   input  logic [40:0]         payload,
   output logic                read_valid,
   output logic [63:0]         read_data,
+  output logic                write_done,
   output logic                active
 );
 
@@ -126,9 +128,16 @@ module eq_energy
   logic [1:0][PRODUCT_W-1:0] product_sum;
   logic [1:0][PRODUCT_W-1:0] product_carry;
 
+  // Each term keeps the ESHIFT of its rounding offset down to E10, because
+  // a CFG load can land between E7 and E10.
+  logic [9:7][3:0] shift;
+
   always_ff @(posedge clk_pipe) begin
     product_sum   <= product_sum_next;
     product_carry <= product_carry_next;
+    shift[7]      <= eshift;
+    shift[8]      <= shift[7];
+    shift[9]      <= shift[8];
   end
 
   // ===========================================================================
@@ -164,8 +173,8 @@ module eq_energy
   // ===========================================================================
 
   always_ff @(posedge clk_pipe) begin
-    term0 <= product[0] >> eshift;
-    term1 <= PRODUCT_W'(signed'(product[1]) >>> eshift);
+    term0 <= product[0] >> shift[9];
+    term1 <= PRODUCT_W'(signed'(product[1]) >>> shift[9]);
   end
 
   // ===========================================================================
@@ -174,7 +183,10 @@ module eq_energy
 
   // Accumulation reads at E9 and writes at E11. An engine operation takes a
   // cycle in which neither port is busy and no accumulation to its word sits
-  // between read and write.
+  // between read and write. It also waits for an accumulation to its word
+  // that reads at the next edge, because the first ERC of a pass could act
+  // at the sixth edge after the frame strobe's, one edge before the read of
+  // a beat presented in the cycle before the strobe.
   logic           op_pending;
   logic [2:0]     op_kind;
   logic [6:0]     op_address;
@@ -195,10 +207,18 @@ module eq_energy
   logic        accumulate;
   logic [63:0] accumulated;
   logic [63:0] accumulate_mask;
+  logic        bypass_hit;
+  logic        bypass_sums;
+  logic        bypass_frozen;
+  logic        bypass_centroid;
+  logic [63:0] bypass_data;
+  logic [63:0] bypass_select;
 
   assign op_reads  = op_kind == OP_ERC || op_kind == OP_ERD;
   assign op_writes = op_kind == OP_ERC || op_kind == OP_SWR || op_kind == OP_EINIT;
-  assign op_issue  = op_pending && !stage8_valid && !stage10_valid && !(stage9_valid && address[9] == op_address);
+  assign op_issue  = op_pending && !stage8_valid && !stage10_valid
+                  && !(stage7_valid && address[7] == op_address)
+                  && !(stage9_valid && address[9] == op_address);
 
   assign rd_en   = stage8_valid || (op_issue && op_reads);
   assign rd_addr = stage8_valid ? address[8] : op_address;
@@ -228,8 +248,31 @@ module eq_energy
     .wr_mask (wr_mask)
   );
 
+  // Write-to-read bypass
+  // Two samples of one slot can be two cycles apart across a line start, and
+  // then the second read lands at the edge of the first write, where the
+  // macro returns the old word. The write is registered and merged into the
+  // read data one edge later, by field, since every write mask covers whole
+  // fields. The read of an ERC keeps the old word.
+  assign bypass_hit = rd_en && wr_en && rd_addr == wr_addr && !(op_issue && op_reads);
+
   always_ff @(posedge clk_pipe) begin
-    word <= rd_data;
+    bypass_sums     <= bypass_hit && wr_mask[E0_LSB];
+    bypass_frozen   <= bypass_hit && wr_mask[FROZEN_BIT];
+    bypass_centroid <= bypass_hit && wr_mask[S_LSB];
+    bypass_data     <= wr_data;
+  end
+
+  always_comb begin
+    bypass_select                    = '0;
+    bypass_select[E0_LSB +: E0_W]    = {E0_W{bypass_sums}};
+    bypass_select[E1_LSB +: E1_W]    = {E1_W{bypass_sums}};
+    bypass_select[FROZEN_BIT]        = bypass_frozen;
+    bypass_select[S_LSB +: S_W]      = {S_W{bypass_centroid}};
+  end
+
+  always_ff @(posedge clk_pipe) begin
+    word <= (rd_data & ~bypass_select) | (bypass_data & bypass_select);
   end
 
   // ===========================================================================
@@ -273,10 +316,12 @@ module eq_energy
       op_pending     <= 1'b0;
       op_read_issued <= 1'b0;
       read_valid     <= 1'b0;
+      write_done     <= 1'b0;
     end else begin
       op_pending     <= op_request || (op_pending && !op_issue);
       op_read_issued <= op_issue && op_reads;
       read_valid     <= op_read_issued;
+      write_done     <= op_issue && !op_reads;
     end
   end
 
