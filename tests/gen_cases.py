@@ -39,6 +39,7 @@ OP_ARESET = 11
 OP_SYNC   = 12
 OP_MARK   = 13
 OP_POLL   = 14
+OP_ENSUM  = 15
 
 FLAG_BACKGROUND = 1
 FLAG_NOCHECK    = 2
@@ -49,6 +50,9 @@ MARK_WINDOW_OPEN   = 1
 MARK_WINDOW_CLOSE  = 2
 MARK_LATENCY_ON    = 3
 MARK_LATENCY_OFF   = 4
+MARK_READER_ON     = 5
+MARK_READER_OFF    = 6
+MARK_RANDOM_LINES  = 7
 
 PASS_FIGURE = 1
 
@@ -63,7 +67,9 @@ GROUPS = [
     "line_mid_pass", "taps_after_pass", "zone_crossing",
     "reset_during_pass", "stream_after_update", "reset_mid_line",
     "reset_period_end", "reset_line_in_flight", "load_weight_clamp",
-    "tap_write_in_pass", "small_steps",
+    "tap_write_in_pass", "small_steps", "late_strobe_energy",
+    "long_strobe_energy", "beat_before_strobe", "skips_in_traffic",
+    "energy_reads_in_pass", "eshift_change",
 ]
 GROUP = {name: index for index, name in enumerate(GROUPS)}
 
@@ -94,6 +100,9 @@ RESET_CORE_CYCLES = 40          # 4 clk_apb cycles of 10 ns at clk_core 1.0 ns
 RESET_APB_CYCLES  = 4
 DRAIN_CYCLES      = 32
 CFG_SETTLE_CYCLES = 32
+TRAFFIC_CYCLES    = 20000
+ESHIFT_SAMPLE     = 525
+ESHIFT_ZONE       = 6
 
 
 def clip12(value):
@@ -293,6 +302,15 @@ class Script:
         self.emit(OP_ENRD, 0, self._where(part, slot, zone) | (known << 98) | word)
         return True
 
+    def check_term_sums(self, part, slot, zone, sums, steps, counts):
+        """ENERGY_RD whose E0 and E1 may each fall short of sums by up to counts times steps."""
+        self.drain()
+        smoothed = self.model.energy_fields(part, slot, zone)[3]
+        value = self._where(part, slot, zone) | (counts[1] << 98) | (counts[0] << 96)
+        value |= ((steps[1] & 0xFFFF) << 80) | ((steps[0] & 0xFFFF) << 64) | (smoothed << 50)
+        value |= ((sums[1] & ((1 << 25) - 1)) << 24) | sums[0]
+        self.emit(OP_ENSUM, 0, value)
+
     def write_tap(self, part, slot, zone, tap, value):
         self.drain()
         self.model.set_tap(part, slot, zone, tap, value & 0x3FFF)
@@ -337,6 +355,20 @@ class Script:
         self.model.core_reset()
         self.in_flight = deque([(self.group, False)] * eq.LATENCY)
         self.forget_energy()
+
+    def random_lines(self, cycles, gap_percent):
+        """Lines of zero samples that the bench draws itself, with their results drained.
+
+        After a beat, the bench leaves a gap with the given probability. The
+        model sees idle cycles in place of the lines, which leaves every
+        energy sum as it is.
+        """
+        self.emit(OP_MARK, value=(gap_percent << 40) | (cycles << 8) | MARK_RANDOM_LINES)
+        for _ in range(eq.LATENCY + 2):
+            self.model.cycle(0, 0)
+        self.in_flight = deque([(self.group, False)] * eq.LATENCY)
+        self.last_parity = None
+        self.quiet = eq.LATENCY + 2
 
     def apb_reset(self, background=False):
         self.emit(OP_ARESET, FLAG_BACKGROUND if background else 0, RESET_APB_CYCLES)
@@ -566,7 +598,207 @@ def gen_update():
     script.frame_strobe()
     script.idle(CFG_SETTLE_CYCLES)
     script.line(16, lambda channel, period: clip12(1500 * math.sin(0.7 * period + channel)))
+
+    beat_before_strobe(script, cfg)
+    passes_in_traffic(script, cfg, SKIP_PASSES)
     script.save()
+
+
+# ===========================================================================
+# update, continued: energy terms around strobes and passes under traffic
+# ===========================================================================
+
+def one_zone_config(cfg, zone, **changes):
+    """One zone at fraction 0 for the whole line."""
+    zstart = [0 if k <= zone else 1000 + k for k in range(1, 8)]
+    values = dict(update_en=0, load_pass=0, eshift=4, zstart=zstart, fstep=[0] * 7)
+    values.update(changes)
+    return copy_config(cfg, **values)
+
+
+def late_strobe_energy(script, cfg):
+    """Zone 7 throughout, whose words the last load pass cleared."""
+    zone7 = one_zone_config(cfg, 7)
+    script.set_group("setup")
+    script.configure(zone7)
+    script.apply(zone7)
+    script.frame_strobe()
+    script.poll(ADDR_STATUS, 0, STATUS_APPLY_PENDING)
+
+    # A strobe in cycle t with beats running: beat 0 of the old line in
+    # t + 6 and of the new line in t + 8 both reach slot 0 of partition 0.
+    script.set_group("late_strobe_energy")
+    before = script.model.energy_fields(0, 0, 7)
+    silent = beat_word([0] * 4)
+    script.cycle(line=1)
+    script.idle(23)
+    for _ in range(eq.BEATS + 26):
+        script.cycle(1, silent)
+    script.cycle(1, silent, line=1)
+    for _ in range(5):
+        script.cycle(1, silent)
+    script.cycle(1, beat_word([1000, 0, 0, 0]))
+    script.cycle(1, silent)
+    script.cycle(1, beat_word([1500, 0, 0, 0]))
+    for _ in range(eq.BEATS - 1):
+        script.cycle(1, silent)
+    script.drain()
+    assert script.model.energy_fields(0, 0, 7)[0] == before[0] + 62500 + 140625
+    script.check_energy(0, 0, 7)
+
+    # A strobe held for three cycles, with beat 0 in t + 8 and again in t + 10
+    script.set_group("long_strobe_energy")
+    before = script.model.energy_fields(2, 0, 7)
+    for _ in range(3):
+        script.cycle(line=1)
+    script.idle(5)
+    script.cycle(1, beat_word([0, 1000, 0, 0]))
+    script.idle(1)
+    script.cycle(1, beat_word([0, 1500, 0, 0]))
+    for _ in range(eq.BEATS - 1):
+        script.cycle(1, silent)
+    script.drain()
+    assert script.model.energy_fields(2, 0, 7)[0] == before[0] + 62500 + 140625
+    script.check_energy(2, 0, 7)
+
+
+def beat_before_strobe(script, cfg):
+    """Beat 0 of period 6 in the cycle before the frame strobe of a regular pass."""
+    script.set_group("setup")
+    zone0 = one_zone_config(cfg, 0)
+    script.configure(zone0)
+    script.apply(zone0)
+    script.frame_strobe()
+    script.poll(ADDR_STATUS, 0, STATUS_APPLY_PENDING)
+
+    script.set_group("beat_before_strobe")
+    regular = copy_config(zone0, update_en=1, ks=0, emin=0)
+    script.configure(regular)
+    script.apply(regular)
+    script.cycle(line=1)
+    script.idle(23)
+    for _ in range(6 * eq.BEATS + 1):
+        script.cycle(1, beat_word([1000] * 4))
+    script.frame_strobe()
+    script.wait_pass()
+    assert script.model.energy_fields(0, 0, 0)[:3] == (0, 0, 0)
+    for part in range(eq.PARTS):
+        script.check_energy(part, 0, 0)
+    script.check_energy(0, 1, 0)
+
+
+def data_lines(script, cycles, sample):
+    """Strobed lines of 2 to 12 periods with gaps, beats in about 60% of the cycles."""
+    rng = script.rng
+    spent = 0
+    while spent < cycles:
+        lead = rng.randint(8, 30)
+        script.cycle(line=1)
+        script.idle(lead - 1)
+        spent += lead
+        for index in range(eq.BEATS * rng.randint(2, 12)):
+            period, beat = divmod(index, eq.BEATS)
+            script.cycle(1, beat_word([sample(4 * beat + lane, period) for lane in range(eq.LANES)]))
+            spent += 1
+            if rng.random() < 0.27:
+                gap = rng.randint(1, 4)
+                script.idle(gap)
+                spent += gap
+
+
+# name, EMIN, ZSTART, share of silent channel-zones, cycles of lines before
+# the frame strobe, gap rate of the lines during the pass, words compared
+SKIP_PASSES = (("skips_in_traffic", 30000, [2, 4, 6, 8, 10, 12, 14], 0.3, 300, 0, 32),
+               ("skips_in_traffic", 30000, [1, 2, 3, 4, 5, 6, 7], 0.5, 3000, 0, 32))
+READER_PASSES = (("energy_reads_in_pass", 0, [2, 4, 6, 8, 10, 12, 14], 0.0, 1200, 27, 64),)
+
+
+def passes_in_traffic(script, cfg, cases):
+    """Regular passes during lines that the bench draws.
+
+    Each run ends with these passes, because a lost energy command stops the
+    simulation at an assertion in the partition.
+    """
+    rng = script.rng
+
+    # Outputs are left out, and so is the energy word that
+    # beat_before_strobe checks, so that a fault there shows only once.
+    script.mask_data = True
+    for name, emin, zstart, silent, lead_cycles, gap_percent, checked in cases:
+        script.set_group(name)
+        regular = copy_config(cfg, load_pass=0, eshift=4, emin=emin, zstart=zstart, fstep=[0] * 7)
+        script.configure(regular)
+        script.apply(regular)
+
+        # Silent channel-zones read E0 < EMIN, so that the reads of the pass
+        # run ahead of its tap steps, which full-rate lines hold back.
+        amplitude = [[0 if rng.random() < silent else rng.randint(300, 2000) for _ in range(eq.ZONES)]
+                     for _ in range(128)]
+        tone = [rng.uniform(0.02, 0.48) for _ in range(128)]
+
+        def sample(channel, period):
+            zone = sum(1 for start in zstart if period >= start)
+            value = amplitude[channel][zone] * math.sin(2 * math.pi * tone[channel] * period + channel)
+            return clip12(value)
+        data_lines(script, lead_cycles, sample)
+        script.frame_strobe()
+        if name == "energy_reads_in_pass":
+            script.mark(MARK_READER_ON)
+        script.random_lines(TRAFFIC_CYCLES, gap_percent)
+        result = script.wait_pass()
+        if name == "energy_reads_in_pass":
+            script.mark(MARK_READER_OFF)
+        print(f"  {name}: {result}")
+        assert emin == 0 or result["skips"] > 300, result
+        for part, slot, zone, _ in spread(checked):
+            if (part, slot, zone) != (0, 0, 0):
+                script.check_energy(part, slot, zone)
+    script.mask_data = False
+
+
+def eshift_change(script, cfg):
+    """ESHIFT 7 to 8 at a frame strobe in the fourth period of a line, in zone 6 throughout."""
+    script.set_group("setup")
+    old = one_zone_config(cfg, ESHIFT_ZONE, eshift=7)
+    script.configure(old)
+    script.apply(old)
+    script.frame_strobe()
+    script.poll(ADDR_STATUS, 0, STATUS_APPLY_PENDING)
+
+    script.set_group("eshift_change")
+    new = copy_config(old, eshift=8)
+    script.configure(new)
+    script.apply(new)
+    before = {(part, slot): script.model.energy_fields(part, slot, ESHIFT_ZONE)
+              for part in (0, 1) for slot in range(eq.SLOTS)}
+    strobe = 3 * eq.BEATS + 16
+    script.cycle(line=1)
+    script.idle(23)
+    for index in range(6 * eq.BEATS):
+        script.cycle(1, beat_word([ESHIFT_SAMPLE] * 4), frame=1 if index == strobe else 0)
+    script.drain()
+
+    # Beats from 12 cycles before the strobe to 24 after it may use either
+    # ESHIFT. The sums count them with the old one.
+    square = ESHIFT_SAMPLE * ESHIFT_SAMPLE
+    old_term = (square + 64) >> 7
+    new_term = (square + 128) >> 8
+    for (part, slot), (sum0, sum1, frozen, _) in before.items():
+        assert frozen == 0
+        counts = [0, 0]
+        for period in range(6):
+            offset = period * eq.BEATS + 2 * slot + part - strobe
+            term = new_term if offset > 24 else old_term
+            sum0 += term
+            sum1 += term if period else 0
+            if -12 <= offset <= 24:
+                counts[0] += 1
+                counts[1] += 1 if period else 0
+        script.check_term_sums(part, slot, ESHIFT_ZONE, (sum0, sum1), (old_term - new_term,) * 2, counts)
+    for part in range(eq.PARTS):
+        for slot in range(eq.SLOTS):
+            smoothed = script.model.energy_fields(part, slot, ESHIFT_ZONE)[3]
+            script.model.set_energy(part, slot, ESHIFT_ZONE, None, None, None, smoothed)
 
 
 # ===========================================================================
@@ -709,6 +941,10 @@ def gen_limits():
         for part, slot, zone, _ in spread(8):
             script.check_energy(part, slot, zone)
     script.line(6, sample)
+
+    late_strobe_energy(script, cfg)
+    eshift_change(script, cfg)
+    passes_in_traffic(script, cfg, READER_PASSES)
     script.save()
 
 
