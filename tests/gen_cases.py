@@ -605,7 +605,7 @@ def gen_update():
 
 
 # ===========================================================================
-# update, continued: energy terms around strobes and passes under traffic
+# Energy terms around strobes, and passes under traffic
 # ===========================================================================
 
 def one_zone_config(cfg, zone, **changes):
@@ -617,7 +617,7 @@ def one_zone_config(cfg, zone, **changes):
 
 
 def late_strobe_energy(script, cfg):
-    """Zone 7 throughout, whose words the last load pass cleared."""
+    """Two samples of one slot two cycles apart, in zone 7, whose words the last load pass cleared."""
     zone7 = one_zone_config(cfg, 7)
     script.set_group("setup")
     script.configure(zone7)
@@ -778,8 +778,8 @@ def eshift_change(script, cfg):
         script.cycle(1, beat_word([ESHIFT_SAMPLE] * 4), frame=1 if index == strobe else 0)
     script.drain()
 
-    # Beats from 12 cycles before the strobe to 24 after it may use either
-    # ESHIFT. The sums count them with the old one.
+    # Beats within one latency before the strobe, or 24 cycles after it,
+    # may use either ESHIFT. The sums count them with the old one.
     square = ESHIFT_SAMPLE * ESHIFT_SAMPLE
     old_term = (square + 64) >> 7
     new_term = (square + 128) >> 8
@@ -791,7 +791,7 @@ def eshift_change(script, cfg):
             term = new_term if offset > 24 else old_term
             sum0 += term
             sum1 += term if period else 0
-            if -12 <= offset <= 24:
+            if -eq.LATENCY <= offset <= 24:
                 counts[0] += 1
                 counts[1] += 1 if period else 0
         script.check_term_sums(part, slot, ESHIFT_ZONE, (sum0, sum1), (old_term - new_term,) * 2, counts)
