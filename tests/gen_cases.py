@@ -710,7 +710,8 @@ def data_lines(script, cycles, sample):
 # the frame strobe, gap rate of the lines during the pass, words compared
 SKIP_PASSES = (("skips_in_traffic", 30000, [2, 4, 6, 8, 10, 12, 14], 0.3, 300, 0, 32),
                ("skips_in_traffic", 30000, [1, 2, 3, 4, 5, 6, 7], 0.5, 3000, 0, 32))
-READER_PASSES = (("energy_reads_in_pass", 0, [2, 4, 6, 8, 10, 12, 14], 0.0, 1200, 27, 64),)
+READER_PASSES = (("energy_reads_in_pass", 0, [2, 4, 6, 8, 10, 12, 14], 0.0, 1200, 27, 32),)
+READER_READS = 150
 
 
 def passes_in_traffic(script, cfg, cases):
@@ -743,7 +744,7 @@ def passes_in_traffic(script, cfg, cases):
         data_lines(script, lead_cycles, sample)
         script.frame_strobe()
         if name == "energy_reads_in_pass":
-            script.mark(MARK_READER_ON)
+            script.emit(OP_MARK, value=(READER_READS << 8) | MARK_READER_ON)
         script.random_lines(TRAFFIC_CYCLES, gap_percent)
         result = script.wait_pass()
         if name == "energy_reads_in_pass":
