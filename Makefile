@@ -154,7 +154,7 @@ $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
 # Global routing stops here, so that overflow and timing can be judged
 # before the detailed router starts.
 $(PART_STAMPS)/grt.hash: $(PART_STAMPS)/cts.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl flow/eq_part/grt_repair.tcl flow/eq_part/grt_check.tcl,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/cts.hash flow/common/clock_routing.tcl flow/common/clock_nets.tcl flow/eq_part/grt_repair.tcl flow/eq_part/grt_check.tcl,)
 
 $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.hash $(PART_STAMPS)/cts.done
 	$(call orfs,eq_part,backend.mk) clean_route

@@ -56,44 +56,10 @@ if {$mode eq "shift"} {
 # Clock network from each clock port
 # ---------------------------------------------------------------------------
 
-# Tree buffers and clock gates are walked through. A net whose loads are
-# all tree buffers lies above the leaf level.
-set clock_pins {}
-set trunk_nets {}
-foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-        set term [$block findBTerm [get_full_name $port]]
-        lappend clock_pins [get_full_name $port]
-        set pending [list [$term getNet]]
-        while {[llength $pending]} {
-            set pending [lassign $pending net]
-            set only_buffers 1
-            foreach iterm [$net getITerms] {
-                set inst   [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                if {[regexp {^BUF} $master]} {
-                    set output [[$inst findITerm Y] getNet]
-                } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    set only_buffers 0
-                    set output [[$inst findITerm GCLK] getNet]
-                } else {
-                    set only_buffers 0
-                    continue
-                }
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            }
-            if {$only_buffers} {
-                lappend trunk_nets [$net getName]
-            }
-        }
-    }
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
+set levels     [clock_net_levels clock_check]
+set clock_pins [dict get $levels pins]
+set trunk_nets [lmap net [dict get $levels trunk] {$net getName}]
 
 # ---------------------------------------------------------------------------
 # Clock pin slew
@@ -104,7 +70,7 @@ set over     0
 set unknown  0
 set worst    0.0
 set worst_at ""
-foreach name [lsort -unique $clock_pins] {
+foreach name $clock_pins {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         set pin [get_ports -quiet $name]
@@ -131,7 +97,7 @@ foreach name [lsort -unique $clock_pins] {
     }
 }
 puts [format "clock pins %d, worst %.1f ps at %s, limit %s ps" \
-    [llength [lsort -unique $clock_pins]] $worst $worst_at $slew_limit]
+    [llength $clock_pins] $worst $worst_at $slew_limit]
 puts "== result clock_slew [expr {$over + $unknown}]"
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,7 @@
 # delay is mostly in cells and tracks the partition's tree across corners.
 # A tap at each register group drives its registers and clock gates
 # directly, and a clock gate with more registers than a tap drives leaf
-# buffers. Every net above the leaf level is long and on M6-M7.
+# buffers. Every net from a last node down to a tap is long and on M6-M7.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

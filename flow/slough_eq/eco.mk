@@ -46,7 +46,7 @@ eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
 eco_limit = timeout 14400 bash -c "$(call eco_orfs) $(1)"
 
 ECO_SCRIPTS := $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/flow/slough_eq/eco*.tcl))) flow/slough_eq/sdc_modes.tcl flow/slough_eq/eco.mk flow/slough_eq/grt_before.tcl \
-               flow/common/clock_routing.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/clock_groups.tcl \
+               flow/common/clock_routing.tcl flow/common/clock_nets.tcl flow/slough_eq/stage_report.tcl flow/slough_eq/clock_groups.tcl \
                flow/slough_eq/link_hold.tcl flow/slough_eq/trunk_reroute.tcl flow/common/corner_libraries.tcl flow/common/hold.mk
 
 .PHONY: slough_eq-eco

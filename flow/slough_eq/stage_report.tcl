@@ -143,47 +143,19 @@ foreach group [lsort [dict keys $group_times]] {
 # Clock pin slew
 # ---------------------------------------------------------------------------
 
-# A net whose loads are all tree buffers lies above the leaf level.
-set clock_pins {}
-set trunk_nets {}
-foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-        set pending [list [[$block findBTerm [get_full_name $port]] getNet]]
-        while {[llength $pending]} {
-            set pending [lassign $pending net]
-            set only_buffers 1
-            foreach iterm [$net getITerms] {
-                set inst   [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set output NULL
-                if {[regexp {^BUF} $master]} {
-                    set output [[$inst findITerm Y] getNet]
-                } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                    set only_buffers 0
-                    set output [[$inst findITerm GCLK] getNet]
-                } else {
-                    set only_buffers 0
-                }
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            }
-            if {$only_buffers} {
-                lappend trunk_nets $net
-            }
-        }
-    }
-}
+source [file join [file dirname [info script]] .. common clock_nets.tcl]
+set levels     [clock_net_levels stage_report]
+set clock_pins [dict get $levels pins]
+set trunk_nets [dict get $levels trunk]
 
 set over 0
 set worst 0.0
 set worst_at ""
-foreach name [lsort -unique $clock_pins] {
-    set pin [get_pins $name]
+foreach name $clock_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports $name]
+    }
     set slew 0.0
     foreach property {slew_max_rise slew_max_fall} {
         set value [get_property $pin $property]
@@ -201,7 +173,7 @@ foreach name [lsort -unique $clock_pins] {
 }
 puts "== clock slew"
 puts [format "clock pins %d, over %.0f ps %d, worst %.1f ps at %s" \
-    [llength [lsort -unique $clock_pins]] $limit $over $worst $worst_at]
+    [llength $clock_pins] $limit $over $worst $worst_at]
 
 # ---------------------------------------------------------------------------
 # Trunk layers
