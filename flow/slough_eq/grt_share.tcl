@@ -16,6 +16,11 @@
 # the ECO stage lengthens pin access. grt_before.tcl leaves the names of
 # the nets above the leaf level in ::trunk_net_names.
 
+# Nets above the leaf level that the router took for leaf nets, such as
+# the last nodes' nets to the partition pins, go onto the trunk layers
+# first (clock_routing.tcl).
+route_on_clock_layers grt_share
+
 if {![info exists ::trunk_net_names] || [llength $::trunk_net_names] == 0} {
     utl::error FLW 1250 "grt_share: no nets above the leaf level were named"
 }
