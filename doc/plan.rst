@@ -763,9 +763,23 @@ and 1.2 mW for each fakeregfile_32x46, which is 14.1 mW a partition.
 
 The clock enters at the west edge. Inside a partition the trunk is on M5 and
 M6 and the leaves are built by CTS. The SRAM clock pins hang on the register
-tree. ``clk_apb`` has a small tree in the west column. At least 95% of the
-non-leaf clock wire lies on the trunk layers (M5 and M6 in a partition, M6 and
-M7 at the top), and every clock pin sees at most 60 ps of slew.
+tree. ``clk_apb`` has a small tree in the west column. Every clock pin sees at
+most 60 ps of slew.
+
+A leaf net is a clock net that drives a register clock pin (flip-flop, latch
+or lockup latch) or an SRAM clock pin. Every other clock net lies above the
+leaf level, such as a net that drives only clock buffers, clock gates or
+partition clock pins, because a partition's own tree lies below its pin. The
+nets above the leaf level are routed on the trunk layers (M5 and M6 in a
+partition, M6 and M7 at the top), and at least 95% of their wire must lie
+there, checked on each routed level at every corner and mode.
+
+The global router keeps a clock net on the clock layers only when no load
+is a register clock in Liberty, and a partition's timing view marks its
+clock pin as one. Left to the router, the nets to the partition pins run
+with the signals (on M2 and M4 in run r10). At the end of the top's
+global-route stage those nets are therefore routed again on M6 and M7,
+alone, before the trunk share is projected.
 
 6.1 Top clock trunk and branches
 --------------------------------
@@ -822,10 +836,8 @@ up to 74 ps of slew (run r10).
 
 The top's own registers must see the partition pin's arrival plus the
 partition's own insertion, 239 ps at SS (the mean of the partition view's
-tree paths, 216 to 261 ps). A clock net lies above the leaf level when
-every load is a clock buffer, so a net that drives a register, a clock
-gate or a partition pin is a leaf net. Every net above the leaf level
-counts toward the 95% trunk figure, and detailed routing adds about 1.4 um
+tree paths, 216 to 261 ps). Every net above the leaf level counts toward
+the 95% trunk figure, and detailed routing adds about 1.4 um
 of pin access below M6 to each such net (run r12). With W um of such wire
 on M6 and M7 and N such nets, the routed share is about W / (W + 1.4 N),
 so each net must carry at least 27 um of M6 and M7 on average. The
