@@ -439,7 +439,8 @@ An indirect operation during a pass is served between two channel-zones of the
 pass, so it may wait for one channel-zone's engine time. With the stream idle,
 in a pass or not, an ``IND_CMD`` write ends within 20 clk_apb cycles after its
 setup phase. An indirect read goes before the next channel-zone's
-read-and-clear. A TAP_WR goes through the partition's target buffer and waits
+read-and-clear, and an ENERGY_RD waits until its partition's previous energy
+command is done (section 5.1). A TAP_WR goes through the partition's target buffer and waits
 for its credit, like a tap step, and goes before the next TGT sequence once it
 holds the credit. While beats arrive in every cycle, a TAP_RD or TAP_WR waits
 until the stream leaves a gap, and ``apb_ready`` stays low until then. A
@@ -462,13 +463,23 @@ resource.
    * - FIR read and tap step on one tap bank
      - The FIR read wins. Tap step accesses use cycles with no FIR read. A tap step never falls between the two half reads of one output. Between the writes of half 0 and half 1, an output uses the new taps 0 to 7 and the old taps 8 to 15.
    * - Engine energy operation (ERC, ERD, SWR, EINIT) and an accumulation in flight to the same energy word
-     - The operation acts after any accumulation to its word whose read has been issued, and accumulations read later see its result. A read-and-clear therefore returns the accumulation. Every sample's terms land either in the returned sums or in the cleared word, never in both and never lost.
+     - The operation acts after every accumulation to its word that has passed stage E7, and accumulations behind it see its result. A read-and-clear therefore returns them, and the terms of every beat presented before the cycle of the starting ``frame_strobe`` are in the sums that the pass reads. Every sample's terms land either in the returned sums or in the cleared word, never in both and never lost.
+   * - Two accumulations to one energy word
+     - Both add at any legal distance, including two cycles apart across a line start.
+   * - Two energy commands for one partition (pass ERC, SWR, EINIT, indirect ERD)
+     - The second is sent only after the first's read data or energy credit has returned (section 5.1). Every command executes.
+   * - Configuration load and energy terms in flight
+     - Each term uses one ``ESHIFT``, the old or the new, for its rounding offset and its shift.
+   * - Configuration load during a line
+     - Period d + 1 takes its zone and fraction together from the old or the new layout (section 1.4).
    * - Centroid write and accumulation on one energy word
      - They write disjoint fields, so both take effect.
    * - APB write to a shadowed register during a pending APPLY
      - Ends with an error, and the register keeps its value.
    * - Indirect access while the core is in reset
      - Ends with an error.
+   * - Indirect access after an APB reset that cut one in the core
+     - The cut access completes in the core and its result is dropped. The new access starts after it, is done, and returns its own result.
    * - line_strobe in the middle of a period, or less than 8 cycles before the first beat
      - Section 1.3: beats from cycle t + 8 on start the line at beat 0.
    * - frame_strobe during a pass
@@ -529,8 +540,9 @@ data it may be loading changes. A ``PASS_DONE`` or ``OVERRUN`` event while the
 APB side is in reset is reported after the reset, and one whose report is in
 progress when the reset asserts is dropped. An event within three clk_core
 cycles after ``rst_apb_n`` falls may be dropped as well. An indirect access in
-the core completes there and its result is dropped. The core keeps its shadow
-configuration, and the stream and any pass go on.
+the core completes there and its result is dropped, and the first access
+after the reset starts in the core only once it has ended. The core keeps its
+shadow configuration, and the stream and any pass go on.
 
 The minimum low time of ``rst_apb_n`` is 4 cycles of clk_apb.
 
@@ -681,8 +693,11 @@ it, and on CFG. The table below gives the ops.
      - ignored
 
 A partition holds one energy command (ERC, ERD, SWR, EINIT) and executes it
-within 6 cycles, so the engine sends energy commands to one partition at least
-8 cycles apart.
+in the first cycle in which the energy memory is free for it, which can take
+any number of cycles while beats arrive. It returns the read data of an ERC or
+ERD, and an energy credit once an SWR or EINIT is written. The engine sends a
+partition its next energy command only after that return has reached it.
+Other commands are not held by a waiting energy command.
 
 In a TGT with load 1, an enabled tap is written with its target. With load 0
 it moves by the tap step of KT. A tap whose enable is 0 keeps its value. The
@@ -693,4 +708,6 @@ holds the partition's credit.
 -----------------
 
 A return is valid when bit 65 is set. Bit 64 is 1 for a credit, with the
-partition number in bits 2 to 0, and 0 for read data in bits 63 to 0.
+partition number in bits 2 to 0 and bit 3 at 0 for a tap credit (the last tap
+step of a TGT sequence written) or 1 for an energy credit (an SWR or EINIT
+written). Bit 64 is 0 for read data in bits 63 to 0.

@@ -457,10 +457,12 @@ The engine reaches the partitions over two chains, registered in every
 partition. The command chain (48 bits) runs west to east from the engine
 through ``u_part0`` to ``u_part7``, and every partition passes every command
 on. The return chain (66 bits) runs east to west. A partition inserts its own
-return (read data or credit) only into a cycle in which no return arrives from
-the east, and holds it until then, so returns that pass through have priority
-and two returns never meet. The engine has at most one read outstanding. The
-formats are in the interface specification.
+return (read data, tap credit or energy credit) only into a cycle in which no
+return arrives from the east, and holds it until then, so returns that pass
+through have priority and two returns never meet. The engine has at most one
+read outstanding, and at most one energy command outstanding in each
+partition, which ends with its read data or its energy credit. The formats are
+in the interface specification.
 
 2.8 Top units
 -------------
@@ -1130,6 +1132,60 @@ the freeze gave each APB register field a clock gate for each byte lane
 (section 2.8), which run r05's 10,083 clk_apb hold delay cells called for.
 Any later RTL change needs a reason from a report, a review or a failing
 test, and is listed here with it.
+
+Release 1.3 changes the RTL of both levels to repair seven faults that
+directed tests at the top ports found. Each fault has a test in the bench
+that fails on release 1.2's RTL (tb/README.rst names them). The table
+below lists the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``eq_update``, ``eq_part``, ``eq_energy``
+     - The engine marks a partition busy when it sends it an energy command
+       (ERC, ERD, SWR, EINIT) and sends the next one only after the read data
+       or an energy credit has come back. ``eq_energy`` reports a written SWR
+       or EINIT, and the partition returns it as an energy credit.
+     - A partition holds one energy command and can wait any number of cycles
+       for a free memory cycle while beats arrive. A later command replaced a
+       pending one, so an ENERGY_RD never ended and its pass hung, or an S was
+       lost.
+   * - ``eq_energy``
+     - A write that meets a read of the same energy word is merged into the
+       read data by field at the next edge. The read of an ERC keeps the old
+       word.
+     - Two samples of one slot can reach a partition two cycles apart across
+       a line start. The second read fell on the first write's edge, the
+       register file returned the old word, and the first sample's terms were
+       lost.
+   * - ``eq_energy``
+     - An engine operation also waits while an accumulation to its word is at
+       stage 7.
+     - The first ERC of a pass could read and clear its word one edge before
+       the read of a beat presented in the cycle before the starting
+       ``frame_strobe``, so that beat's terms moved to the next frame.
+   * - ``eq_energy``
+     - ``ESHIFT`` travels with each term from E7 to E10.
+     - The rounding offset used the ``ESHIFT`` of E7 and the shift that of
+       E10, so a load between them mixed two values in one term.
+   * - ``eq_cfg_sync``
+     - An indirect access whose request drops while it runs in the core is
+       marked cut, ends with no acknowledge and no result, and the next
+       request is taken only after it has ended.
+     - After an APB reset the next ``IND_CMD`` took the cut access's
+       acknowledge and result, and was itself never done in the core.
+   * - ``eq_depth``
+     - ``FSTEP`` is registered at the edge of the zone-start compares, and the
+       step is selected from that copy.
+     - The compares and the step lookup read the shadow configuration two
+       edges apart, so a load between them gave period d + 1 the zone of one
+       layout and the fraction of the other.
+
+The latency (16 cycles), the throughput (4 samples a cycle) and the length
+of a regular pass with the stream idle (section 2.9) are unchanged.
 
 9. Releases
 ===========
