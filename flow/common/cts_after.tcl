@@ -211,6 +211,13 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 drive_heavy_loads
 detailed_placement
+estimate_parasitics -placement
+
+# The buffers after delay cells add delay to paths that the setup repair
+# has just passed (release 1.3's RTL left the partition's reset register
+# 14.3 ps short at SS), so setup is repaired once more.
+repair_timing_helper -setup
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 joint_check "the clock tree stage"
