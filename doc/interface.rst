@@ -693,8 +693,8 @@ it, and on CFG. The table below gives the ops.
      - ignored
 
 A partition holds one energy command (ERC, ERD, SWR, EINIT) and executes it
-in the first cycle in which the energy memory is free for it, which can take
-any number of cycles while beats arrive. It returns the read data of an ERC or
+in the first cycle in which the energy memory is free and no accumulation to
+its word is between stages E7 and E10. It returns the read data of an ERC or
 ERD, and an energy credit once an SWR or EINIT is written. The engine sends a
 partition its next energy command only after that return has reached it.
 Other commands are not held by a waiting energy command.

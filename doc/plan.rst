@@ -1149,10 +1149,11 @@ below lists the changes.
        (ERC, ERD, SWR, EINIT) and sends the next one only after the read data
        or an energy credit has come back. ``eq_energy`` reports a written SWR
        or EINIT, and the partition returns it as an energy credit.
-     - A partition holds one energy command and can wait any number of cycles
-       for a free memory cycle while beats arrive. A later command replaced a
-       pending one, so an ENERGY_RD never ended and its pass hung, or an S was
-       lost.
+     - A partition holds one energy command, which accumulations in flight
+       can delay, but the engine sent the next one with no regard to it (an
+       SWR one cycle after an ERD, for example). The later command replaced
+       the pending one, so an ENERGY_RD never ended and its pass hung, or an
+       S was lost.
    * - ``eq_energy``
      - A write that meets a read of the same energy word is merged into the
        read data by field at the next edge. The read of an ERC keeps the old

@@ -749,10 +749,9 @@ module eq_update
   // Energy commands in the partitions
   // =========================================================================
 
-  // A partition holds one energy command (ERC, ERD, SWR, EINIT) and may wait
-  // any number of cycles for a free memory cycle while beats arrive. Its next
-  // one is sent only once the read data or the energy credit of the last one
-  // is back.
+  // A partition holds one energy command (ERC, ERD, SWR, EINIT), which
+  // accumulations in flight can delay. Its next one is sent only once the
+  // read data or the energy credit of the last one is back.
   logic energy_tail;
   logic tail_held;
 
