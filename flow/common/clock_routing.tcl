@@ -65,10 +65,11 @@ utl::info FLW 982 "clock_routing: [llength $trunk_nets] nets above the leaf leve
 
 # The signal range is narrowed to the clock layers for two incremental
 # rounds, in which only these nets are dirty. The incremental router skips
-# a net whose pins stay where they were, so the first round routes each
-# net with one load taken off and the second with it put back. A net with
-# no guide on the clock layers afterwards fails the stage. Returns the
-# number of nets routed again.
+# a net whose pins stay where they were, and with one load taken off it
+# kept the old route and joined that load back on M4. The first round
+# therefore takes every load off, and the second puts them back, which
+# routes each net anew. A net with no guide on the clock layers afterwards
+# fails the stage. Returns the number of nets routed again.
 proc route_on_clock_layers {caller} {
     if {[llength $::clock_layer_nets] == 0} {
         return 0
@@ -84,10 +85,9 @@ proc route_on_clock_layers {caller} {
         lappend nets $net
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                set load $iterm
+                lappend held $iterm $net
             }
         }
-        lappend held $load $net
     }
 
     set_routing_layers -signal $::env(EQ_TRUNK_LAYERS) -clock $::env(EQ_TRUNK_LAYERS)
