@@ -973,8 +973,9 @@ get their hold repair at the clock tree stage on the placement estimate.
 In run r17 that took two links (1.1 and 4.2 ps), and sign-off's subset
 read hold +4.0 ps at FF and setup +16.4 ps at SS.
 
-The nets above the leaf level are counted below, with their guide wire
-from the global route of run r13.
+The table below counts the nets that the earlier rule (every load a clock
+buffer) put above the leaf level, with their guide wire from the global
+route of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -1019,6 +1020,16 @@ run r13 read 95.2%. The wire below M6 at global routing lies on a few tree
 nets of the west column, which the overflow rounds move to M4 and M5 while
 they clear about 360 overflow of signal nets elsewhere (scan enable nets
 under the M7 straps in the channels).
+
+The rule of section 6 adds 14 nets on the clock tree database of release
+1.2: the four last nodes' nets (110 to 112 um each), the column hub's net
+(52 um) and nine ``clk_apb`` taps that drive only clock gates (12 to 25 um
+each), 679 um of guide wire in all. With the last nodes' nets routed again
+on M6 and M7, the 116 nets carry 7,385 um and the projection reads 97.23%,
+under the stage's 97.5%, so the global-route stage fails. Of the 205 um
+below M6, 166 um lie on the earlier nets, 22 um on one tap
+(``clock_tap_apb_14_net``, on M4 and M5) and 17 um on the last nodes' nets
+at the partition pins.
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
