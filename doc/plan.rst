@@ -1032,12 +1032,16 @@ under the M7 straps in the channels).
 The rule of section 6 adds 14 nets on the clock tree database of release
 1.2: the four last nodes' nets (110 to 112 um each), the column hub's net
 (52 um) and nine ``clk_apb`` taps that drive only clock gates (12 to 25 um
-each), 679 um of guide wire in all. With the last nodes' nets routed again
-on M6 and M7, the 116 nets carry 7,385 um and the projection reads 97.23%,
-under the stage's 97.5%, so the global-route stage fails. Of the 205 um
-below M6, 166 um lie on the earlier nets, 22 um on one tap
-(``clock_tap_apb_14_net``, on M4 and M5) and 17 um on the last nodes' nets
-at the partition pins.
+each), 679 um of guide wire in all. The router takes the last nodes' nets
+for leaf nets, because the partition's view marks its clock pin as a
+register clock, so the global-route stage routes them again on M6 and M7.
+With that alone the 116 nets carry 7,385 um and the projection reads
+97.23%, under the stage's 97.5%. Of the 205 um below M6, 166 um lie on the
+earlier nets, 22 um on one tap (``clock_tap_apb_14_net``) and 17 um on the
+last nodes' nets at the partition pins. Every net above the leaf level with
+more than 2 um of guide below M6 is therefore routed again with them. That
+moves the column's gated shadow clock (54 um) onto M6 and M7 and gives
+97.58%, while five of the column's tree nets keep their M4 and M5 routes.
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
