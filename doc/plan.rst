@@ -1038,10 +1038,15 @@ register clock, so the global-route stage routes them again on M6 and M7.
 With that alone the 116 nets carry 7,385 um and the projection reads
 97.23%, under the stage's 97.5%. Of the 205 um below M6, 166 um lie on the
 earlier nets, 22 um on one tap (``clock_tap_apb_14_net``) and 17 um on the
-last nodes' nets at the partition pins. Every net above the leaf level with
-more than 2 um of guide below M6 is therefore routed again with them. That
-moves the column's gated shadow clock (54 um) onto M6 and M7 and gives
-97.58%, while five of the column's tree nets keep their M4 and M5 routes.
+last nodes' nets at the partition pins. On release 1.3's clock tree
+database (run r25) the projection reads 95.83%: the vertical legs of
+``clock_column_1_net`` (69.5 um), ``clock_branch_6_fork_net`` (57.6 um) and
+``clock_branch_3_north_5_net`` (58.7 um) and the column's gated shadow clock
+(64.4 um) lie on M5. Routing every net with more than 2 um below M6 again
+on the narrowed range gave 95.94%, and moved ``clock_column_1_net`` further
+onto M5, so it was dropped. The global-route stage reports a projection
+under its 97.5% gate and goes on, and the routed share is the own check's
+(section 9).
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside

@@ -22,7 +22,6 @@ set trunk_nets [dict get $levels trunk]
 # net is routed again on the clock layers once the stage's own global
 # routing is done (route_on_clock_layers).
 set ::clock_layer_nets {}
-set ::clock_trunk_net_names [lmap net $trunk_nets {$net getName}]
 foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [register_clock_pin $iterm]} {
@@ -69,42 +68,16 @@ utl::info FLW 982 "clock_routing: [llength $trunk_nets] nets above the leaf leve
 # a net whose pins stay where they were, and with one load taken off it
 # kept the old route and joined that load back on M4. The first round
 # therefore takes every load off, and the second puts them back, which
-# routes each net anew. Nets above the leaf level with more than 2 um of
-# guide off the clock layers are routed again with them. A net that the
-# router took for a leaf net and that has no guide on the clock layers
-# afterwards fails the stage. In the top's west column some tree nets keep
-# their M4 and M5 routes even so. Returns the number of nets
-# routed again.
+# routes each net anew. A net with no guide on the clock layers afterwards
+# fails the stage. Returns the number of nets routed again.
 proc route_on_clock_layers {caller} {
-    set block  [ord::get_db_block]
-    set grid_x [[$block getGCellGrid] getGridX]
-    set cell   [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-    set dbu    [$block getDbUnitsPerMicron]
-    set layers [split $::env(EQ_TRUNK_LAYERS) -]
-
-    set names $::clock_layer_nets
-    foreach name $::clock_trunk_net_names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || $name in $names} {
-            continue
-        }
-        set other 0
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            if {[[$guide getLayer] getName] ni $layers} {
-                incr other [expr {max(0, max([$box dx], [$box dy]) - $cell)}]
-            }
-        }
-        if {$other > 2 * $dbu} {
-            lappend names $name
-        }
-    }
-    if {[llength $names] == 0} {
+    if {[llength $::clock_layer_nets] == 0} {
         return 0
     }
+    set block [ord::get_db_block]
     set nets  {}
     set held  {}
-    foreach name $names {
+    foreach name $::clock_layer_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             utl::error FLW 985 "$caller: clock net $name is gone"
@@ -133,6 +106,10 @@ proc route_on_clock_layers {caller} {
         -clock  $::env(EQ_TRUNK_LAYERS)
 
     # A guide box of one global cell marks a via or a pin's access.
+    set grid_x  [[$block getGCellGrid] getGridX]
+    set cell    [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set dbu     [$block getDbUnitsPerMicron]
+    set layers  [split $::env(EQ_TRUNK_LAYERS) -]
     set missing {}
     foreach net $nets {
         set trunk 0
@@ -148,7 +125,7 @@ proc route_on_clock_layers {caller} {
         }
         utl::info FLW 986 [format "%s: %-32s %7.1f um on %s, %5.1f um on other layers" $caller [$net getName] \
             [expr {$trunk / double($dbu)}] $::env(EQ_TRUNK_LAYERS) [expr {$other / double($dbu)}]]
-        if {$trunk == 0 && [$net getName] in $::clock_layer_nets} {
+        if {$trunk == 0} {
             lappend missing [$net getName]
         }
     }
