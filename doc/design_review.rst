@@ -150,7 +150,7 @@ below. Flow runs are named by their record in runs/.
      - The share figure depends on which nets count. If a tap that drives clock gates counted as above the leaf level, ``clk_apb``'s 17 tap nets would add about 600 um below M6 and the share would fall to 89.7%. The short tree nets in the column would also route low.
      - medium
      - The rule follows the requirements' usual meaning (specification, section 6). A leaf net drives a register or SRAM clock pin, and every other clock net counts, so the taps that drive only clock gates count, and so do the column hub's net and the last nodes' nets to the partition pins. One walk (``flow/common/clock_nets.tcl``) serves the routing, the stage report and ``clock_check``. These nets are routed on the trunk layers, and the top's global-route stage routes the nets to the partition pins again on M6 and M7, since the router would run them with the signals. Every clock buffer stands in a gap between M7 straps.
-     - ``clock_check`` trunk share on both routed levels at every corner and mode, projected share at the end of the top's global-route stage.
+     - ``clock_check`` trunk share on both routed levels at every corner and mode, projected share at the end of the top's global-route stage. Run r25: 95.9% in the partition and 92.9% at the top, a miss (the vertical legs of two fork and column nets and the column's shadow clock on M5).
    * - CR-4
      - The trim is calibrated on the placement estimate. Routed, the trunk read 18 to 23% under its estimate (run r11). If the branches below the last node shift the same way, the top's registers move against the partitions' fixed view by up to 50 ps at SS, and the target is the mean of all tree paths of the view, not of the partition's port registers.
      - medium

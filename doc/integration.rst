@@ -14,8 +14,11 @@ and FF, netlist, SPEF and the SDC of each mode) are written by ``make
 handoff`` from the routed databases.
 
 The figures are those of release 1.2, commit 0c43a4b, signed off at both
-levels in run r24. Only the pins of section 2 and the scan chains of
-section 8 are read from an earlier run, r07.
+levels in run r24, the latest signed-off release. Only the pins of section
+2 and the scan chains of section 8 are read from an earlier run, r07.
+Release 1.3 (commit 05e664d, run r25) repairs the RTL of both levels and
+keeps the ports, pins, registers and timing budgets of release 1.2, but it
+is not signed off (section 10), so it is not yet for integration.
 
 1. Placement
 ============
@@ -378,6 +381,13 @@ must meet the following conditions.
 
 10. Open items
 ==============
+
+Release 1.3 (commit 05e664d, run r25) is not signed off. The top misses
+setup at SS by 20.9 ps in func and 97.7 ps in shift and hold at FF by 0.9
+ps, the top's clock wire above the leaf level lies 92.9% on M6 and M7
+under the specification's section 6 rule, against 95%, and a partition's
+insertion inside the top reaches 273.9 ps against 270 ps. Its partition
+reads 51.98 mW and 0.64% of static drop.
 
 The items below are open in release 1.2 (commit 0c43a4b, run r24).
 

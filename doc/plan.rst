@@ -1211,6 +1211,52 @@ of a regular pass with the stream idle (section 2.9) are unchanged.
 9. Releases
 ===========
 
+Release 1.3 is commit 05e664d, built in run r25 on a fresh clone of commit
+0d12e33. Two commits that change only the top's global-route stage were
+pulled while the run went on, so it is not one ``make signoff`` of one
+commit. The partition was built once, and the final commit leaves every
+file that its stages read unchanged. Release 1.3 repairs the RTL of both
+levels (section 8) and counts every clock net that drives no register or
+SRAM clock pin as above the leaf level (section 6). It is not signed off.
+The partition passes every check except the record of two figures that the
+repaired RTL moved, which were then recorded. The top misses setup at SS
+(-20.9 ps in func on the engine's target pipeline, -97.7 ps in shift at
+one clock-gate enable) and hold at FF (-0.9 ps at the stream input port
+registers). Its trunk-layer share is 92.9% against 95%, and the
+partitions' insertion inside the top is 273.9 ps against 270 ps. The table
+gives the sign-off results of release 1.3 at the specified corners and
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - eq_part, release 1.3
+     - slough_eq, release 1.3
+   * - Sign-off verdict
+     - SIGNOFF FAIL on the record check alone, 28 checks passed (figures recorded afterwards)
+     - slack failed; drc and mutants not ended when this was written
+   * - Worst setup slack
+     - +3.0 ps (func, SS)
+     - -20.9 ps (func, SS), -97.7 ps (shift, SS)
+   * - Worst hold slack
+     - +1.4 ps (FF)
+     - -0.9 ps (func and shift, FF)
+   * - Static IR drop, worst rail
+     - 0.64%
+     - 0.96%
+   * - Clock wire above the leaf level on the trunk layers (section 6 rule)
+     - 95.9% (58 nets)
+     - 92.9% (117 nets), against 95%
+   * - Placed standard cells
+     - 40,078
+     - in the top's sign-off report
+   * - Power at the workload (estimate)
+     - 51.98 mW
+     - in the top's sign-off report
+
+Release 1.2's results follow.
+
 Release 1.2 is commit 0c43a4b, built in run r24 on a fresh clone. It is
 not one ``make signoff`` of one commit from an empty build folder: the
 clone started at commit 3422540, and four commits that mended the top's

@@ -277,6 +277,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - SIGNOFF PASS both levels (29, 30), 27 of 27 own checks; partition 40,847 cells, 2,203 hold cells; top 25,225 cells, 2,571 hold cells, trunk share 95.3%
+   * - r25
+     - both
+     - 05e664d (clone of 0d12e33; top global-route commits pulled)
+     - release 1.3: ``make signoff`` of the repaired RTL and the section 6 leaf-level rule
+     - +3.0, -97.7 (shift; func -20.9)
+     - 0, -262.1 (func)
+     - +1.4, -0.9
+     - 0
+     - 0
+     - partition 40,078 cells; SIGNOFF FAIL both levels (partition on its record check alone, recorded afterwards; top on slack), 11 of 27 own checks failed; top trunk share 92.9%, insertion inside a partition 273.9 ps
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -11,8 +11,8 @@ eq_part,hold_slack_ns,0.005849
 eq_part,period_ns,1
 eq_part,power_mw,51.9505
 eq_part,setup_slack_ns,0.018297
-eq_part,synth_cells,35488
-eq_part,timed_endpoints,15092
+eq_part,synth_cells,34775
+eq_part,timed_endpoints,15414
 eq_part,wire_length_um,178017
 slough_eq,bench_latency_cycles,16
 slough_eq,bench_samples_per_cycle,4

@@ -11,7 +11,7 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (release 1.2, run r24, commit 0c43a4b): the eight
+*slough_eq routed (release 1.3, run r25, commit 05e664d): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
@@ -19,34 +19,86 @@ runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
 and the routed partition in runs/eq_part_final.png (the pictures are the
 routed base run's, before the ECO stage).*
 
-**Status: release 1.2 is commit 0c43a4b, built in run r24. Both levels end
-SIGNOFF PASS and all 27 own checks pass, so the design is signed off as a
-whole.** The build's `make signoff` ended `SIGNOFF PASS eq_part: 29
-passed` and `SIGNOFF PASS slough_eq: 30 passed`, `signoff run --release`
-passed on the partition and on the top (runs/r24_release.rst gives the
-top's release run), and `make handoff` rebuilt the integration views from
-the same build (`manifest: 131 files, commit 0c43a4b8f44c`). Release 1.2
-cuts the partition's hold delay cells from 7,531 to 2,203 and its standard
-cells from 46,138 to 40,847, at 51.95 mW against 52.11 mW; the whole block
-draws 420.2 mW against 421.5 mW. The RTL is frozen at commit d399405
-(specification, section 8).
+**Status: release 1.3 is commit 05e664d, built in run r25. It is not
+signed off: the top misses setup and hold in sign-off, and the top's
+trunk-layer share, the partitions' insertion and the flat timing fail
+their own checks.** The build's `make signoff` ended `SIGNOFF FAIL
+eq_part: 28 passed; failed: record`, because the repaired RTL moved two
+recorded figures past 2% (synthesized cells 34,775 against 35,488, timed
+endpoints 15,414 against 15,092); they were recorded with `signoff run
+--record` and runs/signoff.csv holds them. The top's sign-off failed its slack check (four items; its drc
+and mutants checks had not ended when this was written), and 11 of 27
+own checks failed (the top's clock check and flat timing at SS and FF in both modes,
+and the hierarchy skew). Each miss stands in signoff/pending with its
+figure and cause. Release 1.3 repairs six faults (seven cases) of the RTL of both
+levels that directed tests at the top ports found (section below), and counts
+every clock net that drives no register or SRAM clock pin as above the leaf
+level.
 
-Two points are plainly short of what the release set out to do:
+Points that are plainly short of what the release set out to do:
 
-* **The build is not one `make signoff` of one commit from an empty
-  `build/`.** The clone was made at commit 3422540 with an empty `build/`,
-  and the top's strip trunk was mended in four commits while the run went
-  on (runs/r24_release.rst). Each make kept the stages whose inputs' content
-  the new commit left unchanged, so every database was built by the code
-  of commit 0c43a4b, but no single make of that commit started from an
-  empty folder. The partition's four timing views are byte for byte those
-  of development run r21.
-* **The top's hold delay cells are 2,571, 10 over the target of at most
-  2,561** (release 1.1's count, run r19). The hold passes on the new
-  partition views placed 8 more HB4xp67 and 3 more BUFx2, and one other
-  cell fewer, than release 1.1; the fast corner's derates would free 21 of the top's cells (`make
-  hold-census` on r24), and the top's hold passes still use the slow
-  corner's. One method was tried at the top, not three.
+* **The top misses setup by 20.9 ps at SS in func** (34 endpoints), from
+  `u_update/zone_index` to the target pipeline's registers: the repaired
+  engine holds a tail while its partition has an energy command out, and
+  that condition now gates the enable of every register of the target
+  pipeline. Setup in shift misses by 97.7 ps at one clock-gate enable of
+  the register file (`apb_addr[4]`), and hold at FF by 0.9 ps at the stream
+  input port registers. None of these has been worked on yet.
+* **The partitions' clock insertion inside the top is 273.1 to 273.9 ps
+  worst against the 270 ps budget** (own check `hier_skew`; release 1.2 read
+  259.2 ps).
+* **The top's trunk-layer share under the new leaf-level rule is 92.9%,
+  under the specification's 95%** (own check `clock_check_slough_eq`,
+  listed in signoff/pending). Under the new rule the top has 117 nets above
+  the leaf level, against 102 before: the four last-node nets to the
+  partition pins, the column hub's net and the `clk_apb` taps that drive
+  only clock gates. The last-node nets are routed again on M6 and M7 in the
+  global-route stage, but on release 1.3's placement the vertical legs of
+  `clock_column_1_net`, `clock_branch_6_fork_net` and
+  `clock_branch_3_north_5_net` and the column's gated shadow clock lie on
+  M5, and the global routes projected 95.83% against the stage's 97.5%
+  gate (specification, section 6.1). Two methods were tried (the last-node
+  nets routed again, then every net with wire below M6 routed again), not
+  three.
+* **The build is not one `make signoff` of one commit.** The clone was made
+  at commit 0d12e33 with an empty `build/`. Two commits that change only
+  the top's global-route stage were pulled while the run went on: one
+  before the top's stages began, and 05e664d after the first make had
+  stopped at the top's projected-share gate (runs/r25_release.rst). The
+  partition was built once, by 0d12e33, and 05e664d leaves every file that
+  the partition's stages read as it was there.
+
+## Release 1.3
+
+Release 1.3 repairs the faults below. Each has a check in the bench that
+fails on release 1.2's RTL and passes on release 1.3's (tb/README.rst),
+and every RTL change is listed with its reason in the specification,
+section 8.
+
+| Fault | Repair | Bench check |
+|---|---|---|
+| An energy command replaced one still pending in its partition, so an ENERGY_RD during a pass could hang the pass, or an S was lost | the engine sends a partition its next energy command only after the last one's read data or energy credit is back | `limits`: `energy_reads_in_pass`; `update`: `skips_in_traffic` |
+| Two samples of one slot two cycles apart: the first one's terms were lost | write-to-read bypass in the energy unit | `limits`: `late_strobe_energy`, `long_strobe_energy` |
+| After an APB reset the next indirect access ended on the cut access's completion and was never done | a cut access ends with no acknowledge, and the next request starts after it | `resets`: `apb_reset_next_tap_read`, `apb_reset_next_tap_write` |
+| A beat one cycle before the starting frame_strobe was not in the first channel-zone's sums | an engine operation also waits for an accumulation at stage E7 | `update`: `beat_before_strobe` |
+| A term used the old rounding offset with the new ESHIFT | ESHIFT travels with each term | `limits`: `eshift_change` |
+| A load during a line gave period d + 1 the zone of one layout and the fraction of the other | FSTEP is registered at the edge of the zone compares | `depth`: `load_next_period`, `load_after_next_period` |
+
+Latency stays 16 cycles, throughput 4 samples a cycle and a regular pass
+with the stream idle 24,655 cycles (sign-off bench, run r25). The new
+energy-credit logic leaves one surviving mutant, listed in tb/README.rst
+with its reason. The ECO stage ran its slew, hold-link and strip-trunk
+passes; its timing passes stay in the tree, off (`EQ_ECO_TIMING`, off
+since run r16).
+
+| Item | State |
+|---|---|
+| Commit and run | 05e664d, run r25 (runs/r25_release.rst); clone of 0d12e33 with an empty `build/`, two top global-route commits pulled (above) |
+| eq_part sign-off | `SIGNOFF FAIL eq_part: 28 passed; failed: record` in `make signoff`; figures recorded with `--record`; a second partition sign-off had not ended when this was written |
+| slough_eq sign-off | slack failed (four items); every other check that had ended passed; drc and mutants had not ended when this was written |
+| Own checks | 16 of 27 pass; `clock_check_slough_eq` (92.9%) at every corner and mode, `flat_timing` at SS and FF in both modes and `hier_skew` fail |
+| Hand-off | `make handoff` had not run when this was written |
+| Open | the top's setup (-20.9 ps func, -97.7 ps shift) and hold (-0.9 ps) at sign-off; the partitions' insertion inside the top (273.9 ps against 270); the top's trunk-layer share under the new rule (92.9%); no single clean make; one surviving mutant in the energy credit's logic; the west column's tree nets on M4 and M5 and the fork and column legs on M5 (DR-20); the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` (`duplicates --change`) |
 
 ## Release 1.2
 
@@ -112,46 +164,47 @@ signoff/pending is a fault of the sign-off command.
 ## Targets and measured results
 
 The table gives each target of the specification against the latest
-measurement, with the commit and run that produced it. Run r24 is the
-release build of release 1.2 (runs/r24_release.rst); release 1.1's figures
-are in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
+measurement, with the commit and run that produced it. Run r25 is the
+release build of release 1.3 (runs/r25_release.rst); release 1.2's figures
+are in runs/r24_release.rst, release 1.1's in runs/r18_release.rst and
+release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | 0c43a4b, r24 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | 0c43a4b, r24 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 0c43a4b, r24 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items | 0c43a4b, r24 sign-off | met |
-| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.3% and 97.1% | 0c43a4b, r24 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 0c43a4b, r24 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 0c43a4b, r24 | met |
-| slough_eq sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 0c43a4b, r24 | met |
-| Setup and hold, eq_part, every mode and corner | met | setup +18.3 ps at SS, hold +5.8 ps at FF | 0c43a4b, r24 | met |
-| Setup and hold, top, every mode and corner | met | setup +15.8 ps at SS, hold +4.1 ps (shift, FF) (sign-off) | 0c43a4b, r24 | met |
-| Flat timing across the hierarchy, every mode and corner | met | SS func setup +15.8 ps, hold +22.4 ps; FF hold +4.9 ps (func), +4.1 ps (shift) | 0c43a4b, r24 own check | met |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner | 0c43a4b, r24 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 59.8 ps, top 52.5 ps, both at SS (own check) | 0c43a4b, r24 | met |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96%, 1.60% together | 0c43a4b, r24 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 26.0 ps worst path at SS (own check, extracted) | 0c43a4b, r24 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 35.9 ps (clk_core) | 0c43a4b, r24 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 323.9 to 335.2 ps to the pins, 232.5 to 234.8 ps mean and 259.2 ps worst inside | 0c43a4b, r24 own check | met |
-| Clock trunks on trunk layers | at least 95% | eq_part 96.6% on M5 and M6; top 95.3% on M6 and M7 (102 nets above the leaf level; 95.0% in release 1.1, 71.1% in release 1.0) | 0c43a4b, r24 own check | met, the top with 0.3 points of margin |
-| SLVT share | at most 35% of cells | eq_part 19.1%, top 17.9% | 0c43a4b, r24 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 35,488 synthesized, 40,847 placed | 0c43a4b, r24 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,297 synthesized, 25,225 placed | 0c43a4b, r24 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | 0c43a4b, r24 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 0c43a4b, r24 | met |
-| DRC and LVS | clean | both levels passed | 0c43a4b, r24 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 0c43a4b, r24 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | 05e664d, r25 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | 05e664d, r25 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 05e664d, r25 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items | 05e664d, r25 sign-off | met |
+| Coverage, lines and branches | 90% | top 100.0% and 99.8% (CI run at 05e664d), partition 99.4% and 97.2% | 05e664d, r25 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (CI run at 05e664d), partition 26 of 30 and 14 of 20 | 05e664d, r25 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 28 checks passed, record failed (two figures moved by the RTL repair, recorded afterwards) | 05e664d, r25 | see status |
+| slough_eq sign-off | SIGNOFF PASS | slack failed | 05e664d, r25 | missed |
+| Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 05e664d, r25 | met |
+| Setup and hold, top, every mode and corner | met | setup -20.9 ps (func) and -97.7 ps (shift) at SS, hold -0.9 ps at FF (sign-off) | 05e664d, r25 | missed |
+| Flat timing across the hierarchy, every mode and corner | met | SS setup -20.9 ps (func), -70.7 ps (shift); FF hold -1.3 ps (func), -4.4 ps (shift); TT passes | 05e664d, r25 own check | missed |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 05e664d, r25 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 57.9 ps, both at SS (own check) | 05e664d, r25 | met |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 05e664d, r25 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 36.5 ps worst pair at SS (own check, extracted) | 05e664d, r25 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | sign-off clocks check passed | 05e664d, r25 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 323.3 to 328.5 ps to the pins, 239.9 to 240.7 ps mean and 273.1 to 273.9 ps worst inside | 05e664d, r25 own check | missed inside (3.9 ps) |
+| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 92.9% on M6 and M7 (117 nets), both under the leaf-level rule of the specification's section 6 | 05e664d, r25 own check | partition met, top missed |
+| SLVT share | at most 35% of cells | eq_part 18.6%, top 17.0% | 05e664d, r25 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 05e664d, r25 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | sign-off size check passed (figure in the top's report) | 05e664d, r25 | within ceiling |
+| Channels between partitions | at most 10 um | 6.0 um | 05e664d, r25 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 05e664d, r25 | met |
+| DRC and LVS | clean | partition drc and lvs passed, top lvs passed; top drc had not ended when this was written | 05e664d, r25 | partly read |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 05e664d, r25 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
-signoff/pending is empty since release 1.1: its last row, the top's
-trunk-layer share, passed in run r18. What stays open without failing a
-limit is listed in the release tables above and in runs/r24_release.rst.
-No item was ever a fault of the sign-off command: equiv and rtl pass since
-the partitions' rewired scan_in pins are held under `[[inserted]]`.
+signoff/pending lists every miss of run r25 with its figure and cause: the
+top's four slack items, its trunk-layer share, the hierarchy skew's
+insertion and the flat timing. What stays open without failing a limit is
+listed in the release tables above and in runs/r25_release.rst. No item is
+a fault of the sign-off command.
 
 ## Layout of the repository
 
