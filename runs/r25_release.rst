@@ -31,7 +31,7 @@ file that the partition's stages read as it was at 0d12e33.
      - the partition's clock check again (no stage rebuilt); the top from its global-route stage (projection 95.83% reported under the gate), route, final and ECO stages; sign-off of both levels and the own checks: ``SIGNOFF FAIL eq_part: 28 passed; failed: record``, the top's slack check failed (its drc and mutants had not ended when this record was written), 11 of 27 own checks failed
    * - ``signoff run --record --only size,constrained``, then ``signoff run`` (own output folders)
      - 05e664d
-     - the partition's synthesized cells (34,775 against 35,488) and timed endpoints (15,414 against 15,092) recorded in ``runs/signoff.csv``; the partition's sign-off again, not ended when this record was written
+     - the partition's synthesized cells (34,775 against 35,488) and timed endpoints (15,414 against 15,092) recorded in ``runs/signoff.csv``; the partition's sign-off again on the same build: ``SIGNOFF PASS eq_part: 29 passed``
    * - ``make handoff``
      - 05e664d
      - not run when this record was written

@@ -26,7 +26,8 @@ their own checks.** The build's `make signoff` ended `SIGNOFF FAIL
 eq_part: 28 passed; failed: record`, because the repaired RTL moved two
 recorded figures past 2% (synthesized cells 34,775 against 35,488, timed
 endpoints 15,414 against 15,092); they were recorded with `signoff run
---record` and runs/signoff.csv holds them. The top's sign-off failed its slack check (four items; its drc
+--record`, and the partition's sign-off run again on the same build ended
+`SIGNOFF PASS eq_part: 29 passed`. The top's sign-off failed its slack check (four items; its drc
 and mutants checks had not ended when this was written), and 11 of 27
 own checks failed (the top's clock check and flat timing at SS and FF in both modes,
 and the hierarchy skew). Each miss stands in signoff/pending with its
@@ -94,7 +95,7 @@ since run r16).
 | Item | State |
 |---|---|
 | Commit and run | 05e664d, run r25 (runs/r25_release.rst); clone of 0d12e33 with an empty `build/`, two top global-route commits pulled (above) |
-| eq_part sign-off | `SIGNOFF FAIL eq_part: 28 passed; failed: record` in `make signoff`; figures recorded with `--record`; a second partition sign-off had not ended when this was written |
+| eq_part sign-off | `SIGNOFF FAIL eq_part: 28 passed; failed: record` in `make signoff`; figures recorded with `--record`, then `SIGNOFF PASS eq_part: 29 passed` on the same build |
 | slough_eq sign-off | slack failed (four items); every other check that had ended passed; drc and mutants had not ended when this was written |
 | Own checks | 16 of 27 pass; `clock_check_slough_eq` (92.9%) at every corner and mode, `flat_timing` at SS and FF in both modes and `hier_skew` fail |
 | Hand-off | `make handoff` had not run when this was written |
@@ -177,7 +178,7 @@ release 1.0's in runs/r12_release.rst.
 | Bench runs under `signoff` | all pass | 16 of 16 items | 05e664d, r25 sign-off | met |
 | Coverage, lines and branches | 90% | top 100.0% and 99.8% (CI run at 05e664d), partition 99.4% and 97.2% | 05e664d, r25 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (CI run at 05e664d), partition 26 of 30 and 14 of 20 | 05e664d, r25 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 28 checks passed, record failed (two figures moved by the RTL repair, recorded afterwards) | 05e664d, r25 | see status |
+| eq_part sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 28 checks passed, record failed (two figures moved by the RTL repair); after `--record`, `SIGNOFF PASS eq_part: 29 passed` | 05e664d, r25 | met after recording |
 | slough_eq sign-off | SIGNOFF PASS | slack failed | 05e664d, r25 | missed |
 | Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 05e664d, r25 | met |
 | Setup and hold, top, every mode and corner | met | setup -20.9 ps (func) and -97.7 ps (shift) at SS, hold -0.9 ps at FF (sign-off) | 05e664d, r25 | missed |
