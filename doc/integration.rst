@@ -387,7 +387,9 @@ setup at SS by 20.9 ps in func and 97.7 ps in shift and hold at FF by 0.9
 ps, the top's clock wire above the leaf level lies 92.9% on M6 and M7
 under the specification's section 6 rule, against 95%, and a partition's
 insertion inside the top reaches 273.9 ps against 270 ps. Its partition
-reads 51.98 mW and 0.64% of static drop.
+reads 51.98 mW and 0.64% of static drop. Its hand-off measures the insertion to the port registers
+at 577.8, 459.8 and 402.7 ps for clk_core and 120.2, 91.3 and 77.6 ps for
+clk_apb at SS, TT and FF (run r25).
 
 The items below are open in release 1.2 (commit 0c43a4b, run r24).
 

@@ -1235,7 +1235,7 @@ modes.
      - slough_eq, release 1.3
    * - Sign-off verdict
      - SIGNOFF FAIL on the record check alone in ``make signoff``; after recording, SIGNOFF PASS, 29 checks
-     - slack failed; drc and mutants not ended when this was written
+     - SIGNOFF FAIL on slack, levels and record, 27 checks passed
    * - Worst setup slack
      - +3.0 ps (func, SS)
      - -20.9 ps (func, SS), -97.7 ps (shift, SS)
@@ -1250,10 +1250,10 @@ modes.
      - 92.9% (117 nets), against 95%
    * - Placed standard cells
      - 40,078
-     - in the top's sign-off report
+     - 25,957
    * - Power at the workload (estimate)
      - 51.98 mW
-     - in the top's sign-off report
+     - 420.7 mW with eight partitions
 
 Release 1.2's results follow.
 

@@ -28,13 +28,13 @@ file that the partition's stages read as it was at 0d12e33.
      - the graded kit; the partition from synthesis to its views and clock check; the top's views, synthesis, floorplan, placement and clock tree stage (e95e3f2's code); stopped in the top's global-route stage by its projected-share gate (``FLW-1257``)
    * - ``make signoff``
      - 05e664d
-     - the partition's clock check again (no stage rebuilt); the top from its global-route stage (projection 95.83% reported under the gate), route, final and ECO stages; sign-off of both levels and the own checks: ``SIGNOFF FAIL eq_part: 28 passed; failed: record``, the top's slack check failed (its drc and mutants had not ended when this record was written), 11 of 27 own checks failed
+     - the partition's clock check again (no stage rebuilt); the top from its global-route stage (projection 95.83% reported under the gate), route, final and ECO stages; sign-off of both levels and the own checks: ``SIGNOFF FAIL eq_part: 28 passed; failed: record``, ``SIGNOFF FAIL slough_eq: 27 passed; failed: slack, levels, record``, 11 of 27 own checks failed
    * - ``signoff run --record --only size,constrained``, then ``signoff run`` (own output folders)
      - 05e664d
      - the partition's synthesized cells (34,775 against 35,488) and timed endpoints (15,414 against 15,092) recorded in ``runs/signoff.csv``; the partition's sign-off again on the same build: ``SIGNOFF PASS eq_part: 29 passed``
    * - ``make handoff``
      - 05e664d
-     - not run when this record was written
+     - ``manifest: 131 files, commit 05e664d0e18f (tree dirty)`` (the clone's recorded runs/signoff.csv); insertion to the port registers clk_core 577.8, 459.8, 402.7 ps and clk_apb 120.2, 91.3, 77.6 ps at SS, TT, FF
 
 Partition
 =========
@@ -145,6 +145,9 @@ insertion inside the top reads 273.1 to 273.9 ps worst against 270 ps
 Not run
 =======
 
-``signoff run --release`` was not run on either level, since neither is
+The top's ``levels`` check read the partition's first verdict (FAIL on
+record) and its ``record`` check failed on cell area (3,388.1 against
+3,290.9 um2), excepted and timed endpoints and setup slack; the top's
+figures were not recorded, since its slack misses. ``signoff run --release`` was not run on either level, since neither is
 signed off. The top's misses have not been worked on: the run ended
 close to the session's end. ``make hold-census`` was not run.

@@ -27,9 +27,10 @@ eq_part: 28 passed; failed: record`, because the repaired RTL moved two
 recorded figures past 2% (synthesized cells 34,775 against 35,488, timed
 endpoints 15,414 against 15,092); they were recorded with `signoff run
 --record`, and the partition's sign-off run again on the same build ended
-`SIGNOFF PASS eq_part: 29 passed`. The top's sign-off failed its slack check (four items; its drc
-and mutants checks had not ended when this was written), and 11 of 27
-own checks failed (the top's clock check and flat timing at SS and FF in both modes,
+`SIGNOFF PASS eq_part: 29 passed`. The top ended `SIGNOFF FAIL slough_eq: 27 passed; failed: slack,
+levels, record` (slack four items; levels because it read the
+partition's first verdict; record because cell area, endpoints and setup
+slack moved), and 11 of 27 own checks failed (the top's clock check and flat timing at SS and FF in both modes,
 and the hierarchy skew). Each miss stands in signoff/pending with its
 figure and cause. Release 1.3 repairs six faults (seven cases) of the RTL of both
 levels that directed tests at the top ports found (section below), and counts
@@ -96,9 +97,9 @@ since run r16).
 |---|---|
 | Commit and run | 05e664d, run r25 (runs/r25_release.rst); clone of 0d12e33 with an empty `build/`, two top global-route commits pulled (above) |
 | eq_part sign-off | `SIGNOFF FAIL eq_part: 28 passed; failed: record` in `make signoff`; figures recorded with `--record`, then `SIGNOFF PASS eq_part: 29 passed` on the same build |
-| slough_eq sign-off | slack failed (four items); every other check that had ended passed; drc and mutants had not ended when this was written |
+| slough_eq sign-off | `SIGNOFF FAIL slough_eq: 27 passed; failed: slack, levels, record` |
 | Own checks | 16 of 27 pass; `clock_check_slough_eq` (92.9%) at every corner and mode, `flat_timing` at SS and FF in both modes and `hier_skew` fail |
-| Hand-off | `make handoff` had not run when this was written |
+| Hand-off | `make handoff` on the r25 build (`manifest: 131 files, commit 05e664d0e18f (tree dirty)`, the clone's runs/signoff.csv holding the recorded partition figures); it now tables the insertion to the port registers: clk_core 577.8, 459.8 and 402.7 ps, clk_apb 120.2, 91.3 and 77.6 ps at SS, TT and FF |
 | Open | the top's setup (-20.9 ps func, -97.7 ps shift) and hold (-0.9 ps) at sign-off; the partitions' insertion inside the top (273.9 ps against 270); the top's trunk-layer share under the new rule (92.9%); no single clean make; one surviving mutant in the energy credit's logic; the west column's tree nets on M4 and M5 and the fork and column legs on M5 (DR-20); the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` (`duplicates --change`) |
 
 ## Release 1.2
@@ -179,7 +180,7 @@ release 1.0's in runs/r12_release.rst.
 | Coverage, lines and branches | 90% | top 100.0% and 99.8% (CI run at 05e664d), partition 99.4% and 97.2% | 05e664d, r25 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (CI run at 05e664d), partition 26 of 30 and 14 of 20 | 05e664d, r25 sign-off | met, survivors listed in tb/README.rst |
 | eq_part sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 28 checks passed, record failed (two figures moved by the RTL repair); after `--record`, `SIGNOFF PASS eq_part: 29 passed` | 05e664d, r25 | met after recording |
-| slough_eq sign-off | SIGNOFF PASS | slack failed | 05e664d, r25 | missed |
+| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 27 checks passed; slack, levels and record failed | 05e664d, r25 | missed |
 | Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 05e664d, r25 | met |
 | Setup and hold, top, every mode and corner | met | setup -20.9 ps (func) and -97.7 ps (shift) at SS, hold -0.9 ps at FF (sign-off) | 05e664d, r25 | missed |
 | Flat timing across the hierarchy, every mode and corner | met | SS setup -20.9 ps (func), -70.7 ps (shift); FF hold -1.3 ps (func), -4.4 ps (shift); TT passes | 05e664d, r25 own check | missed |
@@ -187,15 +188,15 @@ release 1.0's in runs/r12_release.rst.
 | Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 57.9 ps, both at SS (own check) | 05e664d, r25 | met |
 | Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 05e664d, r25 | met (estimate: SRAM power from typical views) |
 | Skew through the hierarchy | at most 100 ps | 36.5 ps worst pair at SS (own check, extracted) | 05e664d, r25 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | sign-off clocks check passed | 05e664d, r25 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 39.6 ps (clk_core) | 05e664d, r25 | met |
 | Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 323.3 to 328.5 ps to the pins, 239.9 to 240.7 ps mean and 273.1 to 273.9 ps worst inside | 05e664d, r25 own check | missed inside (3.9 ps) |
 | Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 92.9% on M6 and M7 (117 nets), both under the leaf-level rule of the specification's section 6 | 05e664d, r25 own check | partition met, top missed |
 | SLVT share | at most 35% of cells | eq_part 18.6%, top 17.0% | 05e664d, r25 own check | met |
 | Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 05e664d, r25 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | sign-off size check passed (figure in the top's report) | 05e664d, r25 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,666 synthesized, 25,957 placed | 05e664d, r25 | within ceiling (sign-off size) |
 | Channels between partitions | at most 10 um | 6.0 um | 05e664d, r25 own check | met |
 | Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 05e664d, r25 | met |
-| DRC and LVS | clean | partition drc and lvs passed, top lvs passed; top drc had not ended when this was written | 05e664d, r25 | partly read |
+| DRC and LVS | clean | both levels passed | 05e664d, r25 | met |
 | Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 05e664d, r25 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
