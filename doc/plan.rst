@@ -1204,6 +1204,15 @@ below lists the changes.
      - The compares and the step lookup read the shadow configuration two
        edges apart, so a load between them gave period d + 1 the zone of one
        layout and the fraction of the other.
+   * - ``eq_update``
+     - Only a target pair that waits for the command chain stalls the target
+       pipeline. A channel-zone's tail that waits for its partition's energy
+       command leaves the stage registers' enable alone.
+     - The busy bit that the zone index selects gated the enable of every
+       stage register, and that path missed setup at SS by 20.9 ps (run r25).
+       The pipeline is empty in the tail and in an indirect write, which two
+       assertions of ``eq_update`` check in the bench, so the stall changes
+       nothing else.
 
 The latency (16 cycles), the throughput (4 samples a cycle) and the length
 of a regular pass with the stream idle (section 2.9) are unchanged.

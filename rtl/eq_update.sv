@@ -583,6 +583,7 @@ module eq_update
   logic               target_request;
   logic               target_grant;
   logic               target_advance;
+  logic               pair_grant;
   logic [CMD_W-1:0]   target_cmd;
   logic [4:0]         feed_count;
   logic [2:0]         ind_pair;
@@ -620,8 +621,20 @@ module eq_update
   assign take_part       = take_ind ? ind_part : zone_index[2:0];
   assign pair_ready      = stage4_valid && stage4_tap[0];
   assign target_request  = pair_ready || target_state == TGT_TAIL || target_state == TGT_IND;
-  assign target_advance  = !target_request || target_grant;
   assign zone_release    = target_state == TGT_TAIL && target_grant;
+
+  // Only a waiting pair stalls the pipeline, which is empty in the tail and
+  // in an indirect write. The tail's wait for its partition then stays off
+  // the enable of every stage register.
+  assign pair_grant      = pair_ready && !cfg_pending && !read_ready;
+  assign target_advance  = !pair_ready || pair_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!stage4_valid || target_state == TGT_RUN);
+      assert (!pair_ready || target_grant == pair_grant);
+    end
+  end
 
   always_comb begin
     target_cmd = '0;
