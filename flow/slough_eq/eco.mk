@@ -37,9 +37,14 @@ EQ_ECO_CLOCK_SPREAD ?= 20
 # trimmed layout, get a hold cell (link_hold.tcl).
 EQ_ECO_LINK_MARGIN ?= 5
 
+# A register data input under that margin gets a hold cell only with this
+# much setup slack at SS in func.
+EQ_ECO_LINK_SETUP ?= 60
+
 eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
 	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) EQ_ECO_TIMING=$(EQ_ECO_TIMING) \
-	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD) EQ_ECO_LINK_MARGIN=$(EQ_ECO_LINK_MARGIN)
+	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD) EQ_ECO_LINK_MARGIN=$(EQ_ECO_LINK_MARGIN) \
+	EQ_ECO_LINK_SETUP=$(EQ_ECO_LINK_SETUP)
 
 # Each ORFS call of the stage stops after four hours, so that a hung
 # router fails the stage. timeout signals its whole process group.
@@ -57,7 +62,7 @@ slough_eq-eco: $(ECO_STAMPS)/eco.done
 # ---------------------------------------------------------------------------
 
 $(ECO_STAMPS)/eco.hash: $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.hash) FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_TIMING) $(EQ_ECO_CLOCK_SPREAD) $(EQ_ECO_LINK_MARGIN))
+	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_TIMING) $(EQ_ECO_CLOCK_SPREAD) $(EQ_ECO_LINK_MARGIN) $(EQ_ECO_LINK_SETUP))
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.done)
 	rm -rf $(ECO_VARIANT)

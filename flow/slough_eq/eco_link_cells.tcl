@@ -13,14 +13,24 @@
 # until the placer has read the rows, which check_placement does.
 check_placement
 
-# Each scan input that link_hold.tcl named gets a hold cell beside it,
-# which drives that input alone. A scan input is timed in shift alone, so
-# the cell costs no functional path.
+# Each input that link_hold.tcl named gets a hold cell beside it, which
+# drives that input alone. A scan input is timed in shift alone, so the
+# cell costs no functional path.
+# A data input takes the cell only where setup at SS in func keeps
+# EQ_ECO_LINK_SETUP ps, which is about twice the cell's late delay.
 set link_cell [lindex $::env(EQ_HOLD_CELLS) 0]
 unset_dont_use $link_cell
 set link_cells 0
+set data_kept  0
 foreach line $short_links {
     set pin [get_pins [lindex $line 0]]
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+        set ends [find_timing_paths -to $pin -path_delay max -scenes slow]
+        if {[llength $ends] && [[lindex $ends 0] slack] * 1e12 < $::env(EQ_ECO_LINK_SETUP)} {
+            incr data_kept
+            continue
+        }
+    }
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -29,4 +39,4 @@ foreach line $short_links {
     incr link_cells
 }
 set_dont_use $link_cell
-utl::info FLW 1234 "eco: $link_cells hold cells on scan inputs under $::env(EQ_ECO_LINK_MARGIN) ps at FF"
+utl::info FLW 1234 "eco: $link_cells hold cells on scan and data inputs under $::env(EQ_ECO_LINK_MARGIN) ps at FF, $data_kept data inputs left for their setup"

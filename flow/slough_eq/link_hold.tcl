@@ -33,17 +33,36 @@ if {$worst > 1e6} {
     utl::error FLW 1231 "link_hold: no hold check timed in shift at FF"
 }
 
+# Register data inputs under the margin in either mode are written too,
+# since routing moves their hold by a few ps as well (run r25: the stream
+# input port registers 0.9 ps short at FF in both modes).
 set margin $::env(EQ_ECO_LINK_MARGIN)
-set lines {}
-foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [[$end vertex] pin]
-    if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "SI"} {
-        continue
+set found  [dict create]
+foreach mode {shift func} {
+    if {$mode eq "func"} {
+        enter_func
     }
-    lappend lines [list [get_full_name $pin] [format %.2f [expr {[$end slack] * 1e12}]]]
+    foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [[$end vertex] pin]
+        if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ni {SI D}} {
+            continue
+        }
+        if {$mode eq "func" && [get_property $pin lib_pin_name] eq "SI"} {
+            continue
+        }
+        set name  [get_full_name $pin]
+        set slack [expr {[$end slack] * 1e12}]
+        if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+            dict set found $name $slack
+        }
+    }
+}
+set lines {}
+dict for {name slack} $found {
+    lappend lines [list $name [format %.2f $slack]]
 }
 set handle [open $::env(EQ_LINK_OUT) w]
 puts -nonewline $handle [join $lines \n]
 close $handle
-utl::info FLW 1232 [format "link_hold: worst hold %.2f ps in shift at FF, %d scan inputs under %s ps" \
+utl::info FLW 1232 [format "link_hold: worst hold %.2f ps in shift at FF, %d scan and data inputs under %s ps" \
     $worst [llength $lines] $margin]
