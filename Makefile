@@ -231,20 +231,21 @@ eq_part-clock: $(PART_STAMPS)/final.done
 
 # Each level is built to GDS first, the partition before the top, because
 # the top's make reads which partition views exist when it starts. The
-# top's sign-off reads the ECO stage's database. Every
-# verdict and check runs even when an earlier one fails. The top's
-# sign-off reads the partition's own run (its power and its verdict on the
-# same GDS), so the partition's comes first. The own checks run beside
-# them on four cores, and their log is printed once all have ended.
+# partition's sign-off runs on four cores while the top is built, and the
+# top's sign-off reads its verdict and power, so it waits for it. The top's
+# sign-off reads the ECO stage's database. Every verdict and check runs
+# even when an earlier one fails. The own checks run beside the top's
+# sign-off on four cores, and their log is printed once all have ended.
 .PHONY: signoff
 signoff:
 	$(MAKE) eq_part-views eq_part-clock
-	$(MAKE) slough_eq-final
-	$(MAKE) slough_eq-eco
 	mkdir -p build/signoff
 	status=0; \
+	signoff run signoff/eq_part.toml --out build/signoff/eq_part -j 4 > build/signoff/eq_part.log 2>&1 & part=$$!; \
+	$(MAKE) slough_eq-final && $(MAKE) slough_eq-eco || { wait $$part; cat build/signoff/eq_part.log; exit 1; }; \
 	$(MAKE) -j 4 own-checks > build/signoff/own-checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/eq_part.toml --out build/signoff/eq_part -j $(NUM_CORES) || status=1; \
+	wait $$part || status=1; \
+	cat build/signoff/eq_part.log; \
 	signoff run signoff/slough_eq.toml --out build/signoff/slough_eq -j $(NUM_CORES) || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff/own-checks.log; \
