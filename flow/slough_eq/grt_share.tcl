@@ -32,6 +32,66 @@ if {[llength $grid_x] < 2} {
 set cell   [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set layers [split $::env(EQ_TRUNK_LAYERS) -]
 
+# ---------------------------------------------------------------------------
+# Runs below the trunk layers
+# ---------------------------------------------------------------------------
+
+# Where two legs share one column of global cells between M7 straps, the
+# router puts the second on M5 in spite of the clock layer range (run r25:
+# the column, a fork leg, one north leg and the column's gated clock, 250
+# um in all). Each run of more than one cell below the trunk layers moves
+# to the trunk layer of its direction, with a via cell on every layer
+# between at both ends. The detailed router, which counts real tracks,
+# then finds room on M7 that the global cells do not show.
+proc lift_trunk_runs {names cell layers} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set dbu    [$block getDbUnitsPerMicron]
+    set bottom [[$tech findLayer [lindex $layers 0]] getRoutingLevel]
+    set runs   0
+    set length 0
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            set box   [$guide getBox]
+            set layer [$guide getLayer]
+            set level [$layer getRoutingLevel]
+            if {$level >= $bottom || $level < 2 || max([$box dx], [$box dy]) <= $cell} {
+                continue
+            }
+            set vertical [expr {[$box dy] > [$box dx]}]
+            set target   ""
+            foreach trunk $layers {
+                set trunk_layer [$tech findLayer $trunk]
+                if {([$trunk_layer getDirection] eq "VERTICAL") == $vertical} {
+                    set target $trunk_layer
+                }
+            }
+            if {$target eq ""} {
+                utl::error FLW 1258 "grt_share: no trunk layer runs [expr {$vertical ? "vertically" : "horizontally"}]"
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            odb::dbGuide_destroy $guide
+            odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            if {$vertical} {
+                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
+            } else {
+                set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
+            }
+            foreach end $ends {
+                for {set via_level $level} {$via_level < [$target getRoutingLevel]} {incr via_level} {
+                    odb::dbGuide_create $net [$tech findRoutingLayer $via_level] [$tech findRoutingLayer [expr {$via_level + 1}]] \
+                        [odb::new_Rect {*}$end] 0
+                }
+            }
+            incr runs
+            incr length [expr {max([$box dx], [$box dy]) - $cell}]
+        }
+    }
+    utl::info FLW 1259 [format "grt_share: %d runs below %s moved up, %.1f um" $runs $::env(EQ_TRUNK_LAYERS) [expr {$length / double($dbu)}]]
+    return $runs
+}
+
 set lengths [dict create]
 set guided 0
 foreach name $::trunk_net_names {
@@ -76,3 +136,7 @@ foreach layer [lsort [dict keys $lengths]] {
 if {$share < $::env(EQ_TRUNK_PROJECTED_PCT)} {
     utl::warn FLW 1257 [format "grt_share: %.2f%% projected on %s, under %s%%" $share $::env(EQ_TRUNK_LAYERS) $::env(EQ_TRUNK_PROJECTED_PCT)]
 }
+
+# The projection above is the router's own. The runs below the trunk layers
+# move up after it.
+lift_trunk_runs $::trunk_net_names $cell $layers
