@@ -17,8 +17,9 @@
 # delay cell on a path that misses setup in shift at the slow corner takes
 # the BUFx2 of its flavor where the hold slack through it, at the fast
 # corner in both modes, keeps the margin after every swap of this round.
-# remove_buffers refuses these cells, which drive module ports, and a swap
-# keeps the nets. The session's fast corner carries the slow corner's late
+# remove_buffers refuses these cells, which drive module ports. The pass
+# comes after the state before the edits is taken, so that the swapped
+# cells are legalized and their nets routed again. The session's fast corner carries the slow corner's late
 # derate, so its hold figures are pessimistic. Sign-off read shift setup
 # 32 ps worse than this session's extracted figure in run r25, so the swaps
 # go on to 70 ps here.
