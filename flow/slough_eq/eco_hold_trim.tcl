@@ -18,8 +18,10 @@
 # the BUFx2 of its flavor where the hold slack through it, at the fast
 # corner in both modes, keeps the margin after every swap of this round.
 # remove_buffers refuses these cells, which drive module ports. The pass
-# comes after the state before the edits is taken, so that the swapped
-# cells are legalized and their nets routed again. The session's fast corner carries the slow corner's late
+# runs before the incremental routing opens, since a swap under the
+# global-route estimate stops the next buffer insertion (EST-0104), and it
+# leaves the cells' old masters in ::hold_trim_masters, so that the edits
+# count them as resized, legalize them and route their nets again. The session's fast corner carries the slow corner's late
 # derate, so its hold figures are pessimistic. Sign-off read shift setup
 # 32 ps worse than this session's extracted figure in run r25, so the swaps
 # go on to 70 ps here.
@@ -60,6 +62,7 @@ proc worst_hold_through {pin} {
     return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+set ::hold_trim_masters [dict create]
 set trimmed 0
 for {set round 1} {$round <= $trim_rounds} {incr round} {
     enter_shift
@@ -132,6 +135,9 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         set buffer [$db findMaster [regsub {^HB[1-4]xp67} [[$inst getMaster] getName] BUFx2]]
         if {$buffer eq "NULL"} {
             utl::error FLW 1293 "eco: no BUFx2 for [[$inst getMaster] getName]"
+        }
+        if {![dict exists $::hold_trim_masters [$inst getName]]} {
+            dict set ::hold_trim_masters [$inst getName] [[$inst getMaster] getName]
         }
         $inst swapMaster $buffer
     }

@@ -60,6 +60,9 @@ set old_masters [dict create]
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
+dict for {name master} $::hold_trim_masters {
+    dict set old_masters $name $master
+}
 set old_pins [dict create]
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
