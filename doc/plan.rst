@@ -975,11 +975,33 @@ the slew repair resized 157 registers, and the new route of one tap hung a
 register 18.8 ps after the tap, with a clock-pin slew of 57.7 ps and a hold
 miss of 0.65 ps at FF on its scan input. The repair buffers their output
 nets instead. The ECO stage then times the trimmed layout at FF alone, in
-shift, and every scan input with less than 5 ps of hold slack gets a hold
+shift, and every scan input with less than 10 ps of hold slack gets a hold
 cell ahead of it, which no functional path passes, since the chain links
 get their hold repair at the clock tree stage on the placement estimate.
 In run r17 that took two links (1.1 and 4.2 ps), and sign-off's subset
 read hold +4.0 ps at FF and setup +16.4 ps at SS.
+
+A scan input takes the delay cell that covers its shortfall, HB1xp67 to
+HB4xp67. The margin was 5 ps until run r25, where routing moved two links
+by 5.6 to 10 ps after it, and one HB1xp67 left a link of -11.1 ps at
+-0.9 ps. The same session names every register data input with less than
+10 ps of hold slack at FF in either mode, and it gets an HB1xp67 where
+setup at SS in func keeps 60 ps. In run r25 the stream input port
+registers (``in_data_q``) read down to -1.85 ps there after routing,
+against the 10 ps margin of the global-route stage's repair.
+
+The APB inputs need about 330 ps of hold padding at FF in func, because of
+the 300 ps hold uncertainty of ``clk_apb``, and the hold passes spread it
+over the branches of the address decode. In shift the same ports have
+2.0 ns of input delay at 200 MHz, and the longest branch (``apb_addr[4]`` to
+a register-file clock-gate enable, about 25 delay cells) missed setup at SS
+by 97.7 ps in run r25, while most of its delay cells had over 300 ps of
+hold slack in both modes. Before the edits, the ECO stage gives each delay
+cell on a shift setup miss at SS the BUFx2 of its flavor, where the hold
+slack through the cell at the fast corner in both modes keeps 20 ps after
+all swaps of the round, until the session reads 70 ps of shift setup.
+Sign-off read 32 ps less than the session in r25. The swapped cells count
+as resized, so they are legalized and their nets routed again.
 
 The table below counts the nets that the earlier rule (every load a clock
 buffer) put above the leaf level, with their guide wire from the global
@@ -1046,7 +1068,16 @@ database (run r25) the projection reads 95.83%: the vertical legs of
 on the narrowed range gave 95.94%, and moved ``clock_column_1_net`` further
 onto M5, so it was dropped. The global-route stage reports a projection
 under its 97.5% gate and goes on, and the routed share is the own check's
-(section 9).
+(section 9). After its projection the stage moves every run of more than
+one global cell below M6 on these nets onto the trunk layer of its
+direction, with a via cell on each layer between at both ends of the run.
+On run r25's clock tree database that moved 64 runs (304.9 um), and the
+detailed router, which finished clean, left 93.9% on M6 and M7 against
+93.0% without the move. The rest lies on M5 in the gaps where one
+channel's legs stack, because the detailed router runs short of M7 tracks
+there: ``clock_column_1_net`` (70.6 um), ``clock_branch_3_north_6_net``
+(61.0 um), ``clock_branch_4_fork_net`` (56.1 um) and two south legs of
+channel 6 (58.4 um).
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside

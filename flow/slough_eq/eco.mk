@@ -33,9 +33,10 @@ EQ_ECO_TIMING ?= 0
 # side of the mean, less the spread within a group.
 EQ_ECO_CLOCK_SPREAD ?= 20
 
-# Scan inputs with less hold slack than this at FF in shift, timed on the
-# trimmed layout, get a hold cell (link_hold.tcl).
-EQ_ECO_LINK_MARGIN ?= 5
+# Scan and register data inputs with less hold slack than this at FF,
+# timed on the trimmed layout, get a hold cell (link_hold.tcl). Routing
+# moved two scan inputs by 5.6 to 10 ps after the 5 ps margin of run r25.
+EQ_ECO_LINK_MARGIN ?= 10
 
 # A register data input under that margin gets a hold cell only with this
 # much setup slack at SS in func.
