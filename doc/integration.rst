@@ -382,14 +382,17 @@ must meet the following conditions.
 10. Open items
 ==============
 
-Release 1.3 (commit 05e664d, run r25) is not signed off. The top misses
-setup at SS by 20.9 ps in func and 97.7 ps in shift and hold at FF by 0.9
-ps, the top's clock wire above the leaf level lies 92.9% on M6 and M7
-under the specification's section 6 rule, against 95%, and a partition's
-insertion inside the top reaches 273.9 ps against 270 ps. Its partition
-reads 51.98 mW and 0.64% of static drop. Its hand-off measures the insertion to the port registers
-at 577.8, 459.8 and 402.7 ps for clk_core and 120.2, 91.3 and 77.6 ps for
-clk_apb at SS, TT and FF (run r25).
+Release 1.3 (commit 01c49a0, run r26) is not signed off. The top misses
+setup at SS in func by 15.2 ps at one endpoint, the synchronous reset of
+the stream output register ``out_data[60]``, and its clock pin slew
+reaches 66.1 ps against 60 ps at ``clock_column_2/A``. A partition's
+insertion inside the top reaches 274.3 ps against the 270 ps budget. The
+top's clock wire above the leaf level lies 95.4% on M6 and M7 under the
+specification's section 6 rule. The partition is signed off in the same
+build (51.98 mW, 0.64% of static drop).
+Its hand-off measures the insertion to the port registers at 578.9, 461.5
+and 405.0 ps for clk_core and 124.1, 94.5 and 80.4 ps for clk_apb at SS,
+TT and FF (run r26).
 
 The items below are open in release 1.2 (commit 0c43a4b, run r24).
 

@@ -1078,6 +1078,10 @@ channel's legs stack, because the detailed router runs short of M7 tracks
 there: ``clock_column_1_net`` (70.6 um), ``clock_branch_3_north_6_net``
 (61.0 um), ``clock_branch_4_fork_net`` (56.1 um) and two south legs of
 channel 6 (58.4 um).
+In run r26 the move took 43 runs (230.3 um) and the routed share read
+95.4%, but one run of ``clock_column_1_net`` lay under an M7 strap pair, so
+the detailed router took the whole net to M5 and its load read 66.1 ps of
+slew at SS. A lifted run must stand in a gap between straps.
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
@@ -1251,20 +1255,23 @@ of a regular pass with the stream idle (section 2.9) are unchanged.
 9. Releases
 ===========
 
-Release 1.3 is commit 05e664d, built in run r25 on a fresh clone of commit
-0d12e33. Two commits that change only the top's global-route stage were
-pulled while the run went on, so it is not one ``make signoff`` of one
-commit. The partition was built once, and the final commit leaves every
-file that its stages read unchanged. Release 1.3 repairs the RTL of both
-levels (section 8) and counts every clock net that drives no register or
-SRAM clock pin as above the leaf level (section 6). It is not signed off.
-The partition failed only the record of two figures that the repaired RTL
-moved; once they were recorded its sign-off passed. The top misses setup at SS
-(-20.9 ps in func on the engine's target pipeline, -97.7 ps in shift at
-one clock-gate enable) and hold at FF (-0.9 ps at the stream input port
-registers). Its trunk-layer share is 92.9% against 95%, and the
-partitions' insertion inside the top is 273.9 ps against 270 ps. The table
-gives the sign-off results of release 1.3 at the specified corners and
+Release 1.3 is commit 01c49a0, built in run r26 on a fresh clone of commit
+211b7eb with an empty build folder. Commit 01c49a0, which changes only the
+ECO stage's link hold cells and this specification, was pulled while the
+partition routed and before any stage of the top began, so it is not one
+``make signoff`` of one commit. Release 1.3 repairs the RTL of both levels
+(section 8) and counts every clock net that drives no register or SRAM
+clock pin as above the leaf level (section 6). It is not signed off. The
+partition passes. The top misses setup at SS in func by 15.2 ps at one
+endpoint, the synchronous reset of ``u_stream_io/out_data[60]``, whose path
+crosses the die from the reset register in the west column. Its clock
+wire above the leaf level lies 95.4% on the trunk layers, but the clock
+pin slew at ``clock_column_2/A`` reaches 66.1 ps against 60 ps, and the
+partitions' insertion inside the top is 274.3 ps against 270 ps. Run r25
+(commit 05e664d) built release 1.3 before the engine's enable change and
+the ECO stage's hold cell swaps, and missed setup at SS by 20.9 ps in func
+and 97.7 ps in shift, and hold at FF by 0.9 ps. The table gives the
+sign-off results of release 1.3 (run r26) at the specified corners and
 modes.
 
 .. list-table::
@@ -1274,23 +1281,23 @@ modes.
      - eq_part, release 1.3
      - slough_eq, release 1.3
    * - Sign-off verdict
-     - SIGNOFF FAIL on the record check alone in ``make signoff``; after recording, SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL on slack, levels and record, 27 checks passed
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL on slack (setup at SS in func), 27 checks passed
    * - Worst setup slack
      - +3.0 ps (func, SS)
-     - -20.9 ps (func, SS), -97.7 ps (shift, SS)
+     - -15.2 ps (func, SS)
    * - Worst hold slack
      - +1.4 ps (FF)
-     - -0.9 ps (func and shift, FF)
+     - +5.0 ps (func, FF), +1.1 ps (shift, FF)
    * - Static IR drop, worst rail
      - 0.64%
      - 0.96%
    * - Clock wire above the leaf level on the trunk layers (section 6 rule)
      - 95.9% (58 nets)
-     - 92.9% (117 nets), against 95%
+     - 95.4% (112 nets)
    * - Placed standard cells
      - 40,078
-     - 25,957
+     - 25,994
    * - Power at the workload (estimate)
      - 51.98 mW
      - 420.7 mW with eight partitions

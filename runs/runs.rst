@@ -287,6 +287,16 @@ core. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - partition 40,078 cells; SIGNOFF FAIL both levels (partition on its record check alone, recorded afterwards; top on slack), 11 of 27 own checks failed; top trunk share 92.9%, insertion inside a partition 273.9 ps
+   * - r26
+     - both
+     - 01c49a0 (clone of 211b7eb; 01c49a0 pulled before the top began)
+     - release 1.3: ``make signoff`` with the engine's enable change, the trunk-run move and the ECO hold-cell swaps
+     - +3.0, -15.2 (func; shift +47.9)
+     - 0, -15.2
+     - +1.4, +1.1
+     - 0
+     - 0
+     - SIGNOFF PASS eq_part (29); top SIGNOFF FAIL on slack (one reset path) and on stale pending rows, record open; 8 of 27 own checks failed (top clock pin slew 66.1 ps, flat timing SS func, hierarchy skew 274.3 ps); top trunk share 95.4%, 25,994 cells
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

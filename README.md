@@ -11,7 +11,7 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (release 1.3, run r25, commit 05e664d): the eight
+*slough_eq routed (release 1.3, run r26, commit 01c49a0): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
@@ -19,56 +19,43 @@ runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
 and the routed partition in runs/eq_part_final.png (the pictures are the
 routed base run's, before the ECO stage).*
 
-**Status: release 1.3 is commit 05e664d, built in run r25. It is not
-signed off: the top misses setup and hold in sign-off, and the top's
-trunk-layer share, the partitions' insertion and the flat timing fail
-their own checks.** The build's `make signoff` ended `SIGNOFF FAIL
-eq_part: 28 passed; failed: record`, because the repaired RTL moved two
-recorded figures past 2% (synthesized cells 34,775 against 35,488, timed
-endpoints 15,414 against 15,092); they were recorded with `signoff run
---record`, and the partition's sign-off run again on the same build ended
-`SIGNOFF PASS eq_part: 29 passed`. The top ended `SIGNOFF FAIL slough_eq: 27 passed; failed: slack,
-levels, record` (slack four items; levels because it read the
-partition's first verdict; record because cell area, endpoints and setup
-slack moved), and 11 of 27 own checks failed (the top's clock check and flat timing at SS and FF in both modes,
-and the hierarchy skew). Each miss stands in signoff/pending with its
-figure and cause. Release 1.3 repairs six faults (seven cases) of the RTL of both
-levels that directed tests at the top ports found (section below), and counts
-every clock net that drives no register or SRAM clock pin as above the leaf
-level.
+**Status: release 1.3 is commit 01c49a0, built in run r26. It is not
+signed off: the top misses setup at SS in func by 15.2 ps at one endpoint,
+and three own checks fail.** The build's `make signoff` ended `SIGNOFF
+PASS eq_part: 29 passed` and `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`. The
+levels check and three slack items failed only on rows of
+signoff/pending that run r25 had left and that no longer fail. The top's
+only timing miss is the synchronous reset of one stream output register
+at the east end of the south strip (`core_rst_n` to
+`u_stream_io/out_data[60]`); the shift setup, FF hold and engine misses of
+run r25 are closed. 8 of 27 own checks fail: the top's clock check at
+every corner and mode (clock pin slew 66.1 ps at `clock_column_2/A`
+against 60 ps; its trunk-layer share passes at 95.4%), the flat timing at
+SS in func (the same reset path) and the hierarchy skew. Each miss stands
+in signoff/pending with its figure and cause. Release 1.3 repairs six
+faults (seven cases) of the RTL of both levels that directed tests at the
+top ports found (section below), and counts every clock net that drives
+no register or SRAM clock pin as above the leaf level.
 
 Points that are plainly short of what the release set out to do:
 
-* **The top misses setup by 20.9 ps at SS in func** (34 endpoints), from
-  `u_update/zone_index` to the target pipeline's registers: the repaired
-  engine holds a tail while its partition has an energy command out, and
-  that condition now gates the enable of every register of the target
-  pipeline. Setup in shift misses by 97.7 ps at one clock-gate enable of
-  the register file (`apb_addr[4]`), and hold at FF by 0.9 ps at the stream
-  input port registers. None of these has been worked on yet.
-* **The partitions' clock insertion inside the top is 273.1 to 273.9 ps
+* **The top misses setup by 15.2 ps at SS in func** at one endpoint: the
+  reset of `u_stream_io/out_data[60]` crosses the die from the reset
+  register in the west column through 25 buffers, six of which the ECO
+  stage's slew repair added. The ECO stage entered at +29.1 ps.
+* **Clock pin slew at the top is 66.1 ps against 60 ps** (own check
+  `clock_check_slough_eq`). The global-route stage now moves clock runs
+  below M6 onto the trunk layers, which took the share from 92.9% to
+  95.4%, but it put `clock_column_1_net`'s vertical run on M7 under a strap
+  pair, and the detailed router took the whole net to M5.
+* **The partitions' clock insertion inside the top is 273.2 to 274.3 ps
   worst against the 270 ps budget** (own check `hier_skew`; release 1.2 read
-  259.2 ps).
-* **The top's trunk-layer share under the new leaf-level rule is 92.9%,
-  under the specification's 95%** (own check `clock_check_slough_eq`,
-  listed in signoff/pending). Under the new rule the top has 117 nets above
-  the leaf level, against 102 before: the four last-node nets to the
-  partition pins, the column hub's net and the `clk_apb` taps that drive
-  only clock gates. The last-node nets are routed again on M6 and M7 in the
-  global-route stage, but on release 1.3's placement the vertical legs of
-  `clock_column_1_net`, `clock_branch_6_fork_net` and
-  `clock_branch_3_north_5_net` and the column's gated shadow clock lie on
-  M5, and the global routes projected 95.83% against the stage's 97.5%
-  gate (specification, section 6.1). Two methods were tried (the last-node
-  nets routed again, then every net with wire below M6 routed again), not
-  three.
+  259.2 ps). The latest sinks are the register files' read clocks.
 * **The build is not one `make signoff` of one commit.** The clone was made
-  at commit 0d12e33 with an empty `build/`. Two commits that change only
-  the top's global-route stage were pulled while the run went on: one
-  before the top's stages began, and 05e664d after the first make had
-  stopped at the top's projected-share gate (runs/r25_release.rst). The
-  partition was built once, by 0d12e33, and 05e664d leaves every file that
-  the partition's stages read as it was there.
+  at commit 211b7eb with an empty `build/`, and 01c49a0, which changes only
+  the ECO stage's link hold cells and the specification, was pulled while
+  the partition routed, before any stage of the top began
+  (runs/r26_release.rst).
 
 ## Release 1.3
 
@@ -86,21 +73,28 @@ section 8.
 | A term used the old rounding offset with the new ESHIFT | ESHIFT travels with each term | `limits`: `eshift_change` |
 | A load during a line gave period d + 1 the zone of one layout and the fraction of the other | FSTEP is registered at the edge of the zone compares | `depth`: `load_next_period`, `load_after_next_period` |
 
-Latency stays 16 cycles, throughput 4 samples a cycle and a regular pass
-with the stream idle 24,655 cycles (sign-off bench, run r25). The new
-energy-credit logic leaves one surviving mutant, listed in tb/README.rst
-with its reason. The ECO stage ran its slew, hold-link and strip-trunk
-passes; its timing passes stay in the tree, off (`EQ_ECO_TIMING`, off
-since run r16).
+The engine's wait for a partition's energy command no longer enters the
+enable of the target pipeline (specification, section 8). Latency stays
+16 cycles, throughput 4 samples a cycle and a regular pass with the stream
+idle 24,655 cycles (sign-off bench, run r26). The new energy-credit logic
+leaves one surviving mutant, listed in tb/README.rst with its reason. The
+ECO stage ran its slew, hold-link and strip-trunk passes and its new swap
+of delay cells on shift setup misses (two cells in r26); its timing passes
+stay in the tree, off (`EQ_ECO_TIMING`, off since run r16).
 
 | Item | State |
 |---|---|
-| Commit and run | 05e664d, run r25 (runs/r25_release.rst); clone of 0d12e33 with an empty `build/`, two top global-route commits pulled (above) |
-| eq_part sign-off | `SIGNOFF FAIL eq_part: 28 passed; failed: record` in `make signoff`; figures recorded with `--record`, then `SIGNOFF PASS eq_part: 29 passed` on the same build |
-| slough_eq sign-off | `SIGNOFF FAIL slough_eq: 27 passed; failed: slack, levels, record` |
-| Own checks | 16 of 27 pass; `clock_check_slough_eq` (92.9%) at every corner and mode, `flat_timing` at SS and FF in both modes and `hier_skew` fail |
-| Hand-off | `make handoff` on the r25 build (`manifest: 131 files, commit 05e664d0e18f (tree dirty)`, the clone's runs/signoff.csv holding the recorded partition figures); it now tables the insertion to the port registers: clk_core 577.8, 459.8 and 402.7 ps, clk_apb 120.2, 91.3 and 77.6 ps at SS, TT and FF |
-| Open | the top's setup (-20.9 ps func, -97.7 ps shift) and hold (-0.9 ps) at sign-off; the top's global-route stage now only warns when its projected trunk share is under the 97.5% gate (05e664d), so that gate no longer stops a run and the routed own check alone judges the share; the partitions' insertion inside the top (273.9 ps against 270); the top's trunk-layer share under the new rule (92.9%); no single clean make; one surviving mutant in the energy credit's logic; the west column's tree nets on M4 and M5 and the fork and column legs on M5 (DR-20); the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` (`duplicates --change`) |
+| Commit and run | 01c49a0, run r26 (runs/r26_release.rst); clone of 211b7eb with an empty `build/`, 01c49a0 pulled before any top stage began |
+| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed` in `make signoff`; setup +3.0 ps at SS, hold +1.4 ps at FF, 51.98 mW (estimate: SRAM power from typical views) |
+| slough_eq sign-off | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record` (levels and three slack items on stale pending rows alone; record open on setup slack and wire length, +2.5%) |
+| Top timing at sign-off | setup -15.2 ps at SS in func (one endpoint, reset path), +47.9 ps at SS in shift; hold +5.0 ps in func and +1.1 ps in shift at FF; 25,994 placed cells, 420.7 mW (estimate), 0.96% static drop |
+| Own checks | 19 of 27 pass; `clock_check_slough_eq` (clock pin slew 66.1 ps; trunk share 95.4%, met) at every corner and mode, `flat_timing` at SS in func and `hier_skew` fail |
+| Hand-off | `make handoff` on the r26 build (`manifest: 131 files, commit 01c49a07b87f`); insertion to the port registers clk_core 578.9, 461.5 and 405.0 ps, clk_apb 124.1, 94.5 and 80.4 ps at SS, TT and FF |
+| Open | the reset path to `out_data[60]` (-15.2 ps); the clock pin slew at `clock_column_2/A` and the channel 2 and 4 fork loads; the partitions' insertion inside the top (274.3 ps against 270); no single clean make of one commit; one surviving mutant in the energy credit's logic; the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` |
+
+Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
+these changes and missed setup and hold at the top (-20.9 ps func and
+-97.7 ps shift at SS, -0.9 ps at FF) and the trunk share (92.9%).
 
 ## Release 1.2
 
