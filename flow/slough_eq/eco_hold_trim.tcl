@@ -9,22 +9,17 @@
 # Hold cells on shift setup misses
 # ---------------------------------------------------------------------------
 
-# The APB inputs take about 330 ps of hold padding at FF in func (300 ps of
-# uncertainty), and the flow's hold passes spread it over the branches of
-# the address decode. In shift, with 2.0 ns of input delay at 200 MHz, the
-# longest branch then missed setup at SS by 97.7 ps (run r25), although
-# most of its hold cells had over 300 ps of hold slack in both modes. A
-# delay cell on a path that misses setup in shift at the slow corner takes
-# the BUFx2 of its flavor where the hold slack through it, at the fast
-# corner in both modes, keeps the margin after every swap of this round.
-# remove_buffers refuses these cells, which drive module ports. The pass
-# runs before the incremental routing opens, since a swap under the
-# global-route estimate stops the next buffer insertion (EST-0104), and it
-# leaves the cells' old masters in ::hold_trim_masters, so that the edits
-# count them as resized, legalize them and route their nets again. The session's fast corner carries the slow corner's late
-# derate, so its hold figures are pessimistic. Sign-off read shift setup
-# 32 ps worse than this session's extracted figure in run r25, so the swaps
-# go on to 70 ps here.
+# The 300 ps APB hold uncertainty of func leaves delay cells on the address
+# decode that shift setup at SS cannot afford (run r25, -97.7 ps), while
+# most have over 300 ps of hold slack. A delay cell on a shift setup miss
+# takes the BUFx2 of its flavor where the fast-corner hold through it, in
+# both modes, keeps the margin after every swap of the round. Sign-off read
+# shift setup 32 ps worse than this session in r25, hence the 70 ps target.
+#
+# remove_buffers refuses these cells (they drive module ports). Swaps made
+# after the incremental routing opens stop the next insert_buffer
+# (EST-0104), so the pass runs here and leaves the old masters in
+# ::hold_trim_masters, which eco_open.tcl counts as resized.
 set trim_setup_target 70.0
 set trim_hold_margin  20.0
 set trim_rounds       6
@@ -42,12 +37,8 @@ proc hold_cell_delays {master} {
 }
 
 proc shift_setup_misses {target} {
-    set misses {}
-    foreach end [find_timing_paths -path_delay max -slack_max $target -scenes slow \
-                     -group_path_count 100 -endpoint_path_count 1] {
-        lappend misses $end
-    }
-    return $misses
+    return [find_timing_paths -path_delay max -slack_max $target -scenes slow \
+                -group_path_count 100 -endpoint_path_count 1]
 }
 
 proc cell_output {cell} {
