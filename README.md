@@ -92,6 +92,10 @@ stay in the tree, off (`EQ_ECO_TIMING`, off since run r16).
 | Hand-off | `make handoff` on the r26 build (`manifest: 131 files, commit 01c49a07b87f`); insertion to the port registers clk_core 578.9, 461.5 and 405.0 ps, clk_apb 124.1, 94.5 and 80.4 ps at SS, TT and FF |
 | Open | the reset path to `out_data[60]` (-15.2 ps); the clock pin slew at `clock_column_2/A` and the channel 2 and 4 fork loads; the partitions' insertion inside the top (274.3 ps against 270); no single clean make of one commit; one surviving mutant in the energy credit's logic; the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` |
 
+Commit c2f145c tidies the comment of
+`flow/slough_eq/eco_hold_trim.tcl` and writes one of its procedures
+shorter, with the same result; it was not rebuilt.
+
 Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
 these changes and missed setup and hold at the top (-20.9 ps func and
 -97.7 ps shift at SS, -0.9 ps at FF) and the trunk share (92.9%).
