@@ -32,8 +32,8 @@ not one ``make signoff`` of one commit.
      - ``manifest: 131 files, commit 01c49a07b87f``; insertion to the port registers clk_core 578.9, 461.5, 405.0 ps and clk_apb 124.1, 94.5, 80.4 ps at SS, TT, FF; the hand-off's own clock checks at the top fail on the clock pin slew, as in sign-off
 
 Two earlier starts of the same build, at commits 78be858 and f504e5d, were
-stopped within ten minutes, in the partition's synthesis, for the ECO
-faults below.
+stopped within ten minutes, while the kit was graded and the partition
+synthesized, for the ECO faults below.
 
 ECO stage on run r25's routed top
 =================================
