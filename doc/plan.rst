@@ -1282,7 +1282,7 @@ modes.
      - slough_eq, release 1.3
    * - Sign-off verdict
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL on slack (setup at SS in func), 27 checks passed
+     - SIGNOFF FAIL on slack (setup at SS in func) and levels, record open, 27 checks passed; levels and three slack items failed on rows of signoff/pending left from run r25 alone
    * - Worst setup slack
      - +3.0 ps (func, SS)
      - -15.2 ps (func, SS)
