@@ -559,8 +559,11 @@ clocks.
 asynchronously into a two-flop synchronizer of its own clock and released
 synchronously. ``rst_core_n`` is synchronized once at the top, and its
 synchronized value reaches every functional flop of every level through two
-register stages, so all levels leave reset at the same edge. Functional flops
-use this delayed reset synchronously. Every clock-gate enable includes the
+register stages, so all levels leave reset at the same edge. The output
+registers of the stream ports take the second stage from a register of their
+own in ``eq_stream_io``, which registers the same first stage, so their reset
+starts beside them in the south strip rather than in the west column.
+Functional flops use this delayed reset synchronously. Every clock-gate enable includes the
 active reset, so gated flops see reset edges.
 
 The first edge at which the core synchronizer samples ``rst_core_n`` high is
@@ -1248,6 +1251,14 @@ below lists the changes.
        The pipeline is empty in the tail and in an indirect write, which two
        assertions of ``eq_update`` check in the bench, so the stall changes
        nothing else.
+   * - ``eq_stream_io``, ``slough_eq``
+     - The output registers take their synchronous reset from a second reset
+       stage of their own in ``eq_stream_io``, which registers the first
+       stage as ``core_rst_n`` does (section 3.2). They are reset at the same
+       edges as before.
+     - Their reset came from ``core_rst_n`` in the west column, across the
+       die through 25 buffers, and missed setup at SS in func by 15.2 ps at
+       ``u_stream_io/out_data[60]`` (run r26).
 
 The latency (16 cycles), the throughput (4 samples a cycle) and the length
 of a regular pass with the stream idle (section 2.9) are unchanged.

@@ -6,7 +6,7 @@ module eq_stream_io
   import eq_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           rst_n,
+  input  logic                           rst_stage1_n,
   input  logic [PARTS/2*SAMPLE_W-1:0]    in_data,
   output logic [PARTS-1:0][SAMPLE_W-1:0] part_sample,
   input  logic [PARTS-1:0][RESULT_W-1:0] part_result,
@@ -14,6 +14,7 @@ module eq_stream_io
 );
 
   logic [PARTS/2*SAMPLE_W-1:0] in_data_q;
+  logic                        out_rst_n;
 
   // Input register (E1)
   always_ff @(posedge clk) begin
@@ -27,9 +28,17 @@ module eq_stream_io
     end
   end
 
+  // Second reset stage of the output registers. It takes the same first
+  // stage as core_rst_n at the top, so the output registers are reset at the
+  // same edges, from a register that stands beside them rather than across
+  // the die.
+  always_ff @(posedge clk) begin
+    out_rst_n <= rst_stage1_n;
+  end
+
   // Output register (E16)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!out_rst_n) begin
       out_data <= '0;
     end else begin
       for (int j = 0; j < PARTS/2; j++) begin

@@ -47,7 +47,8 @@ module slough_eq
   // =========================================================================
 
   // The partitions register rst_n once more, so they leave reset at the same
-  // edge as the top's flops behind the second stage.
+  // edge as the top's flops behind the second stage. The stream output
+  // registers take a second stage of their own beside them (eq_stream_io).
   logic core_rst_sync_n;
   logic core_rst_stage1_n;
   logic core_rst_n;
@@ -339,12 +340,12 @@ module slough_eq
   logic [PARTS-1:0][RESULT_W-1:0] part_result;
 
   eq_stream_io u_stream_io (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .in_data     (in_data),
-    .part_sample (part_sample),
-    .part_result (part_result),
-    .out_data    (out_data)
+    .clk          (clk_core),
+    .rst_stage1_n (core_rst_stage1_n),
+    .in_data      (in_data),
+    .part_sample  (part_sample),
+    .part_result  (part_result),
+    .out_data     (out_data)
   );
 
   // =========================================================================

@@ -45,34 +45,14 @@ set north_y $tap_y
 
 set ::branch_cells {}
 
-# Gaps between the M7 power straps. A global cell column under a strap pair
-# holds no M7 track, so a leg that leaves a pin there overflows, and the
-# overflow rounds then reroute it below M6, outside the clock layers (run
-# r13: 1,028 of 4,538 um of M7 guide). Every buffer of the clock therefore
-# stands centred in the nearest gap.
-set straps {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        continue
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
-                lappend straps [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-}
-set straps [lsort -integer -index 0 -unique $straps]
-set ::m7_gaps {}
-set edge 0
-foreach strap $straps {
-    lassign $strap left right
-    if {$left - $edge > [um 0.5]} {
-        lappend ::m7_gaps [list $edge $left]
-    }
-    set edge [expr {max($edge, $right)}]
-}
+source [file join [file dirname [info script]] m7_gaps.tcl]
+
+# Gaps between the M7 power straps (m7_gaps.tcl). A global cell column
+# under a strap pair holds no M7 track, so a leg that leaves a pin there
+# overflows, and the overflow rounds then reroute it below M6, outside the
+# clock layers (run r13: 1,028 of 4,538 um of M7 guide). Every buffer of
+# the clock therefore stands centred in the nearest gap.
+set ::m7_gaps [m7_strap_gaps [um 0.5]]
 if {[llength $::m7_gaps] < 100} {
     utl::error FLW 1131 "clock_branches: [llength $::m7_gaps] gaps between M7 straps"
 }

@@ -3,7 +3,9 @@
 # ===========================================================================
 
 # The second reset stage (core_rst_n) resets about 2,000 flops from the
-# west column to the lane registers 750 um away, in one cycle, and scan_en
+# west column to the stream controller 400 um away, in one cycle, the
+# output registers' own second stage (u_stream_io/out_rst_n) resets the 64
+# output registers of the four lanes along the south strip, and scan_en
 # reaches every scan flop. Repair for slew alone strings such loads on a
 # chain of buffers (1.4 ns for the reset), so these nets get a balanced
 # tree here, before the resizer runs: loads are split in halves across the
@@ -16,23 +18,26 @@ set dbu   [$block getDbUnitsPerMicron]
 set tree_fanout  16
 set tree_buffer  BUFx4f_ASAP7_75t_L
 set split_height 30.0
-set reset_source {^core_rst_n\$}
+set reset_sources {{^core_rst_n\$} {^u_stream_io/out_rst_n\$}}
 set scan_ports   {scan_en test_mode}
 
 # ---------------------------------------------------------------------------
 # Nets
 # ---------------------------------------------------------------------------
 
-set flops {}
-foreach inst [$block getInsts] {
-    if {[regexp -- $reset_source [$inst getName]]} {
-        lappend flops $inst
+set pending {}
+foreach reset_source $reset_sources {
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp -- $reset_source [$inst getName]]} {
+            lappend flops $inst
+        }
     }
+    if {[llength $flops] != 1} {
+        utl::error FLW 1000 "fanout_trees: [llength $flops] instances match $reset_source"
+    }
+    lappend pending [[[lindex $flops 0] findITerm QN] getNet]
 }
-if {[llength $flops] != 1} {
-    utl::error FLW 1000 "fanout_trees: [llength $flops] instances match $reset_source"
-}
-set pending [list [[[lindex $flops 0] findITerm QN] getNet]]
 foreach port $scan_ports {
     set term [$block findBTerm $port]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {

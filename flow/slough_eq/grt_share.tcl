@@ -43,12 +43,54 @@ set layers [split $::env(EQ_TRUNK_LAYERS) -]
 # to the trunk layer of its direction, with a via cell on every layer
 # between at both ends. The detailed router, which counts real tracks,
 # then finds room on M7 that the global cells do not show.
-proc lift_trunk_runs {names cell layers} {
+#
+# A vertical run whose column lies under an M7 strap pair has no M7 track
+# at all, and the detailed router then routed the whole net on M5 (run
+# r26: clock_column_1_net at x = 40.47 um, 121.9 um of M5, 66.1 ps of slew
+# at its load). Such a run moves to the column at the centre of the
+# nearest gap between straps (m7_gaps.tcl), with an M6 jog at each end.
+source [file join [file dirname [info script]] m7_gaps.tcl]
+
+proc via_guides {net from to box} {
+    set tech [ord::get_db_tech]
+    for {set level $from} {$level < $to} {incr level} {
+        odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
+            [odb::new_Rect {*}$box] 0
+    }
+}
+
+# Free M7 width of the column from x0 to x1, and the left edge of the
+# column at the centre of the nearest gap.
+proc gap_column {x0 x1 origin cell gaps} {
+    set free 0
+    set best ""
+    set centre [expr {($x0 + $x1) / 2}]
+    foreach gap $gaps {
+        lassign $gap left right
+        incr free [expr {max(0, min($x1, $right) - max($x0, $left))}]
+        set middle [expr {($left + $right) / 2}]
+        if {$best eq "" || abs($middle - $centre) < abs($best - $centre)} {
+            set best $middle
+        }
+    }
+    return [list $free [expr {$origin + (($best - $origin) / $cell) * $cell}]]
+}
+
+proc lift_trunk_runs {names origin cell layers gaps} {
     set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
     set dbu    [$block getDbUnitsPerMicron]
     set bottom [[$tech findLayer [lindex $layers 0]] getRoutingLevel]
+    foreach trunk $layers {
+        set trunk_layer [$tech findLayer $trunk]
+        set trunk_of([expr {[$trunk_layer getDirection] eq "VERTICAL"}]) $trunk_layer
+    }
+    if {![info exists trunk_of(0)] || ![info exists trunk_of(1)]} {
+        utl::error FLW 1258 "grt_share: the trunk layers $layers do not run both ways"
+    }
+    set jog_level [$trunk_of(0) getRoutingLevel]
     set runs   0
+    set moved  0
     set length 0
     foreach name $names {
         set net [$block findNet $name]
@@ -60,35 +102,39 @@ proc lift_trunk_runs {names cell layers} {
                 continue
             }
             set vertical [expr {[$box dy] > [$box dx]}]
-            set target   ""
-            foreach trunk $layers {
-                set trunk_layer [$tech findLayer $trunk]
-                if {([$trunk_layer getDirection] eq "VERTICAL") == $vertical} {
-                    set target $trunk_layer
-                }
-            }
-            if {$target eq ""} {
-                utl::error FLW 1258 "grt_share: no trunk layer runs [expr {$vertical ? "vertically" : "horizontally"}]"
-            }
+            set target   $trunk_of($vertical)
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
             odb::dbGuide_destroy $guide
-            odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
             if {$vertical} {
                 set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
+                lassign [gap_column $x0 $x1 $origin $cell $gaps] free gap_x0
             } else {
                 set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
+                set free $cell
             }
-            foreach end $ends {
-                for {set via_level $level} {$via_level < [$target getRoutingLevel]} {incr via_level} {
-                    odb::dbGuide_create $net [$tech findRoutingLayer $via_level] [$tech findRoutingLayer [expr {$via_level + 1}]] \
-                        [odb::new_Rect {*}$end] 0
+            if {$free >= $cell / 2} {
+                odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
+                foreach end $ends {
+                    via_guides $net $level [$target getRoutingLevel] $end
                 }
+            } else {
+                set gap_x1 [expr {$gap_x0 + $cell}]
+                odb::dbGuide_create $net $target $target [odb::new_Rect $gap_x0 $y0 $gap_x1 $y1] 0
+                foreach end $ends {
+                    lassign $end ex0 ey0 ex1 ey1
+                    via_guides $net $level $jog_level $end
+                    odb::dbGuide_create $net $trunk_of(0) $trunk_of(0) \
+                        [odb::new_Rect [expr {min($ex0, $gap_x0)}] $ey0 [expr {max($ex1, $gap_x1)}] $ey1] 0
+                    via_guides $net $jog_level [$target getRoutingLevel] [list $gap_x0 $ey0 $gap_x1 $ey1]
+                }
+                incr moved
             }
             incr runs
             incr length [expr {max([$box dx], [$box dy]) - $cell}]
         }
     }
-    utl::info FLW 1259 [format "grt_share: %d runs below %s moved up, %.1f um" $runs $::env(EQ_TRUNK_LAYERS) [expr {$length / double($dbu)}]]
+    utl::info FLW 1259 [format "grt_share: %d runs below %s moved up, %.1f um, %d of them into a gap between M7 straps" \
+        $runs $::env(EQ_TRUNK_LAYERS) [expr {$length / double($dbu)}] $moved]
     return $runs
 }
 
@@ -139,4 +185,8 @@ if {$share < $::env(EQ_TRUNK_PROJECTED_PCT)} {
 
 # The projection above is the router's own. The runs below the trunk layers
 # move up after it.
-lift_trunk_runs $::trunk_net_names $cell $layers
+set gaps [m7_strap_gaps [expr {round(0.5 * $dbu)}]]
+if {[llength $gaps] < 100} {
+    utl::error FLW 1260 "grt_share: [llength $gaps] gaps between M7 straps"
+}
+lift_trunk_runs $::trunk_net_names [lindex $grid_x 0] $cell $layers $gaps

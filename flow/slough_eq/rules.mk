@@ -169,7 +169,7 @@ slough_eq-route: $(TOP_STAMPS)/route.done
 slough_eq-final: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/clock_trunk.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/clock_branches.tcl flow/slough_eq/clock_trim.tcl flow/slough_eq/clock_groups.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/stage_report.tcl flow/common/clock_nets.tcl flow/common/corner_libraries.tcl flow/common/hold_repair.tcl flow/common/hold.mk $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/place.hash $(TOP_BACKEND) flow/slough_eq/cts_before.tcl flow/slough_eq/clock_trunk.tcl flow/slough_eq/cts_after.tcl flow/slough_eq/clock_branches.tcl flow/slough_eq/m7_gaps.tcl flow/slough_eq/clock_trim.tcl flow/slough_eq/clock_groups.tcl flow/slough_eq/sdc_modes.tcl flow/slough_eq/stage_report.tcl flow/common/clock_nets.tcl flow/common/corner_libraries.tcl flow/common/hold_repair.tcl flow/common/hold.mk $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_SS.lib $(EQ_TIMING_VIEWS:$(ROOT)/%=%)/eq_part_FF.lib,)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 	$(call top_backend) clean_cts
@@ -184,7 +184,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 # Global routing stops here, so that overflow and timing can be judged
 # before the detailed router starts.
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.hash FORCE
-	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/cts.hash flow/slough_eq/grt_before.tcl flow/slough_eq/grt_share.tcl flow/common/clock_routing.tcl flow/common/clock_nets.tcl,)
+	$(call stamp,$(TOP_STAMPS:$(ROOT)/%=%)/cts.hash flow/slough_eq/grt_before.tcl flow/slough_eq/grt_share.tcl flow/slough_eq/m7_gaps.tcl flow/common/clock_routing.tcl flow/common/clock_nets.tcl,)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
 	$(call top_backend) clean_route
