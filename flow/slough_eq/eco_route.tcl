@@ -99,7 +99,9 @@ split_trunk_guides eco
 
 # The router can stop at a pin without an access point (DRT-1231) on a net
 # next to a moved cell that the edits did not touch. That net's wire goes
-# too, and the router runs again.
+# too, and the router runs again. The wires that the stopped run laid for
+# the changed nets go as well: a second run that started from them kept
+# all 96 of their violations through its iterations.
 set attempts 3
 for {set attempt 1} {1} {incr attempt} {
     set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
@@ -122,7 +124,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {[dict size $nets] == 0 || $attempt == $attempts} {
         utl::error FLW 1208 "eco: detailed routing stopped: $message"
     }
-    dict for {net -} $nets {
+    dict for {net -} [dict merge $changed $nets] {
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
