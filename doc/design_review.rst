@@ -206,10 +206,10 @@ databases, and the findings are listed below.
      - The partition's hold passes run in the flow's session of both corners, with the fast corner's late clock derate for FF hold and 6 ps of setup slack kept for the derate's effect on the launch clock. Each stage ends with a joint check of setup with the slow derates and FF hold with the fast clock derate, which fails the stage; the global-route stage repairs setup again after hold and runs up to three rounds after its last legalization.
      - The joint check of runs r20 and r21: the first clock tree attempt failed at -2.3 ps of setup and the first global-route attempt at -5.6 ps, and both stages then passed (r21: setup +5.3 and +21.2 ps, hold +11.2 and +12.0 ps). Sign-off of r21: setup +18.3 ps at SS and hold +5.8 ps at FF in both modes.
    * - DR-20
-     - The top's trunk-layer share was 95.03% against 95%, about 2 um of margin, and the top is routed again on new partition views. Channel 4's fork leg ran 54 um on M5, and the west column's tree nets about 160 um on M4 and M5.
+     - The top's trunk-layer share was 95.03% against 95% under the earlier leaf rule (every load a clock buffer), about 2 um of margin, and the top is routed again on new partition views. Channel 4's fork leg ran 54 um on M5, and the west column's tree nets about 160 um on M4 and M5.
      - medium
      - Not won yet. Channel 4's centre lies under an M7 strap pair, so all seven of its legs take the gap to the west. Splitting the north and south legs of channels 1 and 4 over the gaps on either side was tried in run r22: the east gap reaches past channel 4's rows, so its south stages first stood on the north strip and the clock trim failed (no cell kept the branch under 56 ps); moved into the rows, they stood partly under the strap pair, and the projected share fell to 94.95% (M5 from 91 to 263 um). The split is not kept. The top's global-route stage now projects the share from its global routes and fails under 97.5% (``flow/slough_eq/grt_share.tcl``); release 1.1 projected 97.53% and routed 95.24% before its ECO stage and 95.03% after it. The west column's tree nets are not changed.
-     - ``grt_share.tcl`` at the top's global route (r22 stopped at 94.95%; r23 and r24 projected 97.53%); ``clock_check`` on the routed top in every corner and mode (r24: 95.3%, 21.7 um of margin, with the spine's risers on M7 and the strip nets kept on M6 by DR-22).
+     - ``grt_share.tcl`` at the top's global route (r22 stopped at 94.95%; r23 and r24 projected 97.53%); ``clock_check`` on the routed top in every corner and mode (r24: 95.3% under the earlier leaf rule, 21.7 um of margin, with the spine's risers on M7 and the strip nets kept on M6 by DR-22).
    * - DR-21
      - Clocking the SRAMs early lowers the partition view's shortest clock path, and the top's clock trim sets its registers at the midpoint of the view's shortest and longest paths, so the top's registers would move about 20 ps earlier at SS and 14 ps at FF, which paths from the top into the partitions lose as hold.
      - medium

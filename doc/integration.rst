@@ -401,5 +401,5 @@ The items below are open in release 1.2 (commit 0c43a4b, run r24).
 - The chip's own share of the static drop ahead of the M9 pins.
 - The top holds 2,571 hold delay cells, 10 over the target of release 1.1's 2,561, and its hold passes use the slow corner's derates.
 - Run r24 built the release in six makes at successive commits from 3422540 to 0c43a4b, each keeping the stages whose inputs' content was unchanged, so no single ``make signoff`` of commit 0c43a4b started from an empty build folder. Every database was built by the code of 0c43a4b.
-- The top's clock wire above the leaf level is 95.3% on M6 and M7, 0.3 points over the specification's 95%. The south leg of channel 4's fork still lies on M5, and nets of the west column's tree on M4 and M5.
+- The top's clock wire above the leaf level is 95.3% on M6 and M7 under the earlier leaf rule (every load a clock buffer), and was not measured under the rule of the specification's section 6. The south leg of channel 4's fork still lies on M5, and nets of the west column's tree on M4 and M5.
 - Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, and the two slew loops of ``flow/slough_eq/eco_slew.tcl``.

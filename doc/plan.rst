@@ -885,7 +885,9 @@ global-route stage projects the share of the nets above the leaf level on
 M6 and M7 from its global routes, each guide counting its length less one
 global routing cell, and fails under 97.5%: release 1.1 projected 97.53%
 and routed 95.24% before its ECO stage and 95.03% after it; release 1.2
-(run r24) projected 97.53% and routed 95.4% and 95.3%.
+(run r24) projected 97.53% and routed 95.4% and 95.3%. These releases'
+figures count a net above the leaf level only when every load is a clock
+buffer (the earlier leaf rule).
 
 The strip trunk's nets carry the double-spacing rule and run along the
 north strip, where a row of global routing cells is 0.57 um high. Where two
@@ -1361,12 +1363,12 @@ at the specified corners and modes, and those of release 1.0 (commit
      - 0.64%
      - 0.97%
      - 0.97%
-   * - Clock wire above the leaf level on the trunk layers
+   * - Clock wire above the leaf level on the trunk layers, under the earlier leaf rule (every load a clock buffer); not measured under the rule of section 6
      - 96.6%
-     - 95.3%, against 95%
+     - 95.3%
      - 96.8%
-     - 95.0%, against 95%
-     - 71.1%, against 95%
+     - 95.0%
+     - 71.1%
    * - Placed standard cells
      - 40,847
      - 25,225

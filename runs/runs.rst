@@ -14,6 +14,13 @@ placement parasitics, except for routed runs, whose figures are sign-off's
 with extracted parasitics. Areas are standard cells, taps and macros over the
 core. A dash means the stage that gives the figure was not reached.
 
+Trunk-layer shares of the runs before r25, here and in their records, are
+counted under the earlier leaf rule, in which a clock net lies above the
+leaf level only when every load is a clock buffer. From run r25 on they are
+counted under the rule of the specification's section 6, in which every
+clock net that drives no register or SRAM clock pin lies above the leaf
+level. No run before r25 was measured under that rule.
+
 .. list-table::
    :header-rows: 1
 

@@ -112,7 +112,7 @@ r24 (commit 0c43a4b) unless named otherwise.
 | Hold delay cells at the top | 2,561 (r19, from r18) | not above 2,561 | 2,571 (2,302 HB4xp67, 242 BUFx2, 27 other) | missed by 10 |
 | Power at the workload (sign-off) | 52.11 mW a partition, 421.5 mW in all | not above release 1.1, change reported | 51.95 mW a partition (-0.16 mW), 420.2 mW in all (-1.3 mW) | met (estimate: SRAM power from typical views) |
 | Sign-off and own checks | SIGNOFF PASS both levels, 27 of 27 | the same | `SIGNOFF PASS eq_part: 29 passed`, `SIGNOFF PASS slough_eq: 30 passed`, 27 of 27 own checks | met |
-| Top trunk-layer share | 95.03% | at least 95%, margin reported | 95.3% (6,404.6 of 6,718.8 um on M6 and M7; 21.7 um or 0.3 points of margin) | met |
+| Top trunk-layer share, under the earlier leaf rule (every load a clock buffer) | 95.03% | at least 95%, margin reported | 95.3% (6,404.6 of 6,718.8 um on M6 and M7; 21.7 um or 0.3 points of margin) | met under the earlier leaf rule; not measured under the rule of the specification's section 6 |
 
 The partition's hold passes now use the kit's delay cells, the fast
 corner's clock derate and a 12 ps margin derived from release 1.1's fall
@@ -142,7 +142,7 @@ is routed again or fails the stage.
 | slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
 | Own checks | 27 of 27 pass |
 | Hand-off | `make handoff` on the r18 build (section below) |
-| Open | the top's trunk-layer share has no margin (95.0%); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
+| Open | the top's trunk-layer share has no margin (95.0% under the earlier leaf rule, every load a clock buffer); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of one corner's library reading in three scripts |
 | Later commits | 4b0e778 and 7114867: run records, README, specification, design review and the emptied signoff/pending; no flow, constraint or RTL file. From f453d5b on, main holds release 1.2's work: the ECO stage split by pass (same database as release 1.1, run on r18's base), the partition's new hold repair (runs r20, r21), and the top's projected trunk-share gate (runs r22, r23); release 1.2 is 0c43a4b (run r24) |
 
 ## Release 1.0
@@ -154,7 +154,7 @@ is routed again or fails the stage.
 | slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed`, also with `--release` |
 | Own checks | 21 of 27 pass; the top's trunk-layer share fails at every corner and mode |
 | Hand-off | `make handoff` on the r12 build (section below) |
-| Open | trunk-layer share at the top (71.1%; met in release 1.1); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
+| Open | trunk-layer share at the top (71.1%; met in release 1.1; both under the earlier leaf rule, every load a clock buffer); hold repaired with the slow corner's derates at the fast corner; near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq` |
 | Later commits | 6c98fc5, 8a245d6 and 861dd14 rebuild the top's clock below the trunk and keep it through the ECO stage (runs r13 to r17, release 1.1). 143f484 tightens the bench (the figure pass must take the specified 24,655 cycles), which catches one more mutant; its bench and mutant runs were made in a development checkout, not in r12. 6661ab4 makes the partition's clock tree stage source the shared clock-net split; the partition rebuilt from its clock tree stage in a development checkout gave the same databases and views as r12, bit for bit |
 
 The r12 databases are bit for bit those of runs r06 (partition) and r11
