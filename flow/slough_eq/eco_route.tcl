@@ -99,14 +99,34 @@ split_trunk_guides eco
 
 # The router can stop at a pin without an access point (DRT-1231) on a net
 # next to a moved cell that the edits did not touch. That net's wire goes
-# too, and the router runs again. The wires that the stopped run laid for
-# the changed nets go as well: a second run that started from them kept
-# all 96 of their violations through its iterations.
-set attempts 3
+# too, and the router runs again from the state before the first run, with
+# the changed nets' wires of the stopped run cleared as well.
+#
+# A run that ends with violations that its iterations no longer clear (run
+# r27: 96, from the second iteration to the last, on M1 and M2 at new cells
+# in the west column and at strip trunk buffers' pins) is followed by one
+# run from every wire destroyed, on the global routes' guides, as the
+# flow's route stage runs.
+set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set attempts 4
+set routed_whole 0
 for {set attempt 1} {1} {incr attempt} {
-    set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+    set route_command [list detailed_route -output_drc $drc_report -verbose 1]
     if {![catch {tee -variable route_log $route_command} message]} {
-        break
+        set drc_count [trunk_route_violations eco $drc_report]
+        if {$drc_count == 0 || $routed_whole || $attempt == $attempts} {
+            break
+        }
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        set routed_whole 1
+        utl::warn FLW 1215 "eco: detailed routing left $drc_count violations, all $destroyed wires routed again"
+        continue
     }
     set nets [dict create]
     foreach line [split $route_log \n] {
@@ -133,9 +153,9 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # The router ends after its last iteration whether or not it converged.
-set drc_count [trunk_route_violations eco $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set drc_count [trunk_route_violations eco $drc_report]
 if {$drc_count > 0} {
-    utl::error FLW 1216 "eco: detailed routing left $drc_count violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt)"
+    utl::error FLW 1216 "eco: detailed routing left $drc_count violations ($drc_report)"
 }
 
 # Bent strip trunk nets are routed again.
