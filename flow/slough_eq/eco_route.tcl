@@ -103,10 +103,10 @@ split_trunk_guides eco
 # the changed nets' wires of the stopped run cleared as well.
 #
 # A run that ends with violations that its iterations no longer clear (run
-# r27: 96, from the second iteration to the last, on M1 and M2 at new cells
+# r27: 96, from the fourth iteration to the last, on M1 and M2 at new cells
 # in the west column and at strip trunk buffers' pins) is followed by one
 # run from every wire destroyed, on the global routes' guides, as the
-# flow's route stage runs.
+# flow's route stage runs. In run r27 that run ended with the same 96.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 set attempts 4
 set routed_whole 0
@@ -153,8 +153,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # The router ends after its last iteration whether or not it converged.
+# A database that it leaves with violations is kept for their study.
 set drc_count [trunk_route_violations eco $drc_report]
 if {$drc_count > 0} {
+    write_db $::env(RESULTS_DIR)/6_0_eco_violations.odb
     utl::error FLW 1216 "eco: detailed routing left $drc_count violations ($drc_report)"
 }
 
