@@ -393,6 +393,10 @@ build (51.98 mW, 0.64% of static drop).
 Its hand-off measures the insertion to the port registers at 578.9, 461.5
 and 405.0 ps for clk_core and 124.1, 94.5 and 80.4 ps for clk_apb at SS,
 TT and FF (run r26).
+Run r27 built a later commit, in which the stream output registers take
+their reset from a register of their own beside them, at the same edges;
+its partition signed off with the same figures, and its top stopped at the
+ECO stage with routing violations, so it has no sign-off and no hand-off.
 
 The items below are open in release 1.2 (commit 0c43a4b, run r24).
 

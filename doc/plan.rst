@@ -1008,6 +1008,16 @@ all swaps of the round, until the session reads 70 ps of shift setup.
 Sign-off read 32 ps less than the session in r25. The swapped cells count
 as resized, so they are legalized and their nets routed again.
 
+The ECO stage's detailed router can stop at a pin without an access point
+(DRT-1231) on a net that the edits did not touch. The router then runs
+again from the state before its first run, with that net's wire cleared
+too, and a run that ends with violations is followed by one run from every
+wire destroyed; violations left after that fail the stage, which writes
+its database first. In run r27 all three runs ended on the same 96
+violations on M1 to M3, at new cells in the west column and at the strip
+trunk buffers' pins, so they come from the legalized placement of the
+edits.
+
 The table below counts the nets that the earlier rule (every load a clock
 buffer) put above the leaf level, with their guide wire from the global
 route of run r13.
@@ -1086,7 +1096,14 @@ channel 6 (58.4 um).
 In run r26 the move took 43 runs (230.3 um) and the routed share read
 95.4%, but one run of ``clock_column_1_net`` lay under an M7 strap pair, so
 the detailed router took the whole net to M5 and its load read 66.1 ps of
-slew at SS. A lifted run must stand in a gap between straps.
+slew at SS. A vertical run whose column of global cells has less than half
+a cell of M7 between straps now moves to the column at the centre of the
+nearest gap (``flow/slough_eq/m7_gaps.tcl``), with an M6 jog at each end.
+In run r27 that took 20 of 45 runs into a gap, but the detailed router
+still routed ``clock_column_1_net`` on M5 (111.2 um) and left the gap's M7
+column empty, and it laid ``clock_branch_3_head_net`` 71.6 um on M4 under
+its M6 guide along the north strip. The routed base read 94.4%, under the
+95%, and a worst clock pin of 72.6 ps at SS (``clock_branch_3_north_1/A``).
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
@@ -1260,7 +1277,9 @@ below lists the changes.
        edges as before.
      - Their reset came from ``core_rst_n`` in the west column, across the
        die through 25 buffers, and missed setup at SS in func by 15.2 ps at
-       ``u_stream_io/out_data[60]`` (run r26).
+       ``u_stream_io/out_data[60]`` (run r26). The change came after
+       release 1.3's commit 01c49a0; run r27 built it, and its top is not
+       yet signed off (section 9).
 
 The latency (16 cycles), the throughput (4 samples a cycle) and the length
 of a regular pass with the stream idle (section 2.9) are unchanged.
@@ -1286,6 +1305,12 @@ the ECO stage's hold cell swaps, and missed setup at SS by 20.9 ps in func
 and 97.7 ps in shift, and hold at FF by 0.9 ps. The table gives the
 sign-off results of release 1.3 (run r26) at the specified corners and
 modes.
+
+Run r27 built the RTL change to the output registers' reset (section 8) and
+the move of lifted clock runs into the gaps between M7 straps (section 6.1)
+from a fresh clone of commit b32f374; its partition signed off with the same
+figures, and the top's ECO stage stopped with 96 routing violations (section
+6.1), so it has no sign-off of the top and does not replace run r26's build.
 
 .. list-table::
    :header-rows: 1

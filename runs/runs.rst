@@ -304,6 +304,16 @@ level. No run before r25 was measured under that rule.
      - 0
      - 0
      - SIGNOFF PASS eq_part (29); top SIGNOFF FAIL on slack (one reset path) and on stale pending rows, record open; 8 of 27 own checks failed (top clock pin slew 66.1 ps, flat timing SS func, hierarchy skew 274.3 ps); top trunk share 95.4%, 25,994 cells
+   * - r27
+     - both
+     - b32f374 (clone), f8c248f and f742097 pulled before the top's ECO stage
+     - release 1.3 again: ``make signoff`` with the output registers' own reset stage and lifted clock runs moved into the gaps between M7 straps; stopped at the top's ECO stage
+     - +3.0, +7.8 (top routed base, func; shift +32.7)
+     - 0, 0
+     - +1.4, -12.0 (top routed base, before the ECO stage)
+     - 0
+     - 96 (top ECO stage)
+     - SIGNOFF PASS eq_part (29); top not signed off: its ECO stage's router left 96 violations after a run from every wire destroyed; routed base trunk share 94.4%, worst clock pin 72.6 ps
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -37,25 +37,43 @@ faults (seven cases) of the RTL of both levels that directed tests at the
 top ports found (section below), and counts every clock net that drives
 no register or SRAM clock pin as above the leaf level.
 
+Run r27 (commits b32f374 to f742097, runs/r27_release.rst) built the
+output registers' own reset stage and the move of lifted clock runs into
+the gaps between M7 straps: `SIGNOFF PASS eq_part: 29 passed` with the
+same figures, and the top stopped at its ECO stage with 96 routing
+violations, so release 1.3 stays run r26's build.
+
 Points that are plainly short of what the release set out to do:
 
 * **The top misses setup by 15.2 ps at SS in func** at one endpoint: the
   reset of `u_stream_io/out_data[60]` crosses the die from the reset
   register in the west column through 25 buffers, six of which the ECO
-  stage's slew repair added. The ECO stage entered at +29.1 ps.
+  stage's slew repair added. Since commit 17f8637 the output registers
+  take their reset from a register of their own beside them
+  (specification, sections 3.2 and 8); run r27's routed base read +7.8 ps
+  at SS in func with that path gone from the worst endpoints, but r27 did
+  not reach sign-off.
+* **Run r27 stopped at the top's ECO stage**: its detailed router left 96
+  violations on M1 to M3, at new cells in the west column and at the strip
+  trunk buffers' pins, after a run from the state before its edits and
+  after a run from every wire destroyed (runs/r27_release.rst). They come
+  from the legalized placement of the ECO stage's cells; the stage now
+  writes the database it leaves with violations (commit 0b0519d), which
+  r27 ended before.
 * **Clock pin slew at the top is 66.1 ps against 60 ps** (own check
-  `clock_check_slough_eq`). The global-route stage now moves clock runs
-  below M6 onto the trunk layers, which took the share from 92.9% to
-  95.4%, but it put `clock_column_1_net`'s vertical run on M7 under a strap
-  pair, and the detailed router took the whole net to M5.
+  `clock_check_slough_eq`, r26). The global-route stage now moves a lifted
+  clock run that lies under an M7 strap pair into the nearest gap (commit
+  17f8637), but in r27's routed base the detailed router still left
+  `clock_column_1_net` on M5 and laid `clock_branch_3_head_net` 71.6 um on
+  M4 under its M6 guide: 72.6 ps at `clock_branch_3_north_1/A` and a
+  trunk-layer share of 94.4%, under the 95%.
 * **The partitions' clock insertion inside the top is 273.2 to 274.3 ps
   worst against the 270 ps budget** (own check `hier_skew`; release 1.2 read
   259.2 ps). The latest sinks are the register files' read clocks.
-* **The build is not one `make signoff` of one commit.** The clone was made
-  at commit 211b7eb with an empty `build/`, and 01c49a0, which changes only
-  the ECO stage's link hold cells and the specification, was pulled while
-  the partition routed, before any stage of the top began
-  (runs/r26_release.rst).
+* **No build is one `make signoff` of one commit.** Run r26's clone was
+  made at commit 211b7eb, and 01c49a0 was pulled before any stage of the
+  top began; run r27's clone was made at b32f374, and f8c248f and f742097
+  (the ECO stage's routing retries) were pulled before its ECO stage.
 
 ## Release 1.3
 
@@ -94,7 +112,13 @@ stay in the tree, off (`EQ_ECO_TIMING`, off since run r16).
 
 Commit c2f145c tidies the comment of
 `flow/slough_eq/eco_hold_trim.tcl` and writes one of its procedures
-shorter, with the same result; it was not rebuilt.
+shorter, with the same result; it was not rebuilt. Later commits: 17f8637
+(the output registers' own reset stage, its reset tree, and the move of
+lifted clock runs into the gaps between M7 straps), f8c248f, f742097 and
+0b0519d (the ECO stage's routing retries and its database on failure),
+built in run r27 except 0b0519d, with no top sign-off; 8e83b1d names the
+earlier leaf rule at the trunk-layer shares of releases 1.0 to 1.2 (documents
+only).
 
 Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
 these changes and missed setup and hold at the top (-20.9 ps func and
@@ -164,38 +188,40 @@ signoff/pending is a fault of the sign-off command.
 ## Targets and measured results
 
 The table gives each target of the specification against the latest
-measurement, with the commit and run that produced it. Run r25 is the
-release build of release 1.3 (runs/r25_release.rst); release 1.2's figures
-are in runs/r24_release.rst, release 1.1's in runs/r18_release.rst and
-release 1.0's in runs/r12_release.rst.
+measurement of a build whose sign-off ran to the end, with the commit and
+run that produced it. Run r26 is the latest release build of release 1.3
+(runs/r26_release.rst); run r27 (runs/r27_release.rst) stopped at the
+top's ECO stage, and its routed base's figures are named where they
+differ. Release 1.2's figures are in runs/r24_release.rst, release 1.1's
+in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | 05e664d, r25 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | 05e664d, r25 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 05e664d, r25 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items | 05e664d, r25 sign-off | met |
-| Coverage, lines and branches | 90% | top 100.0% and 99.8% (CI run at 05e664d), partition 99.4% and 97.2% | 05e664d, r25 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20 (CI run at 05e664d), partition 26 of 30 and 14 of 20 | 05e664d, r25 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 28 checks passed, record failed (two figures moved by the RTL repair); after `--record`, `SIGNOFF PASS eq_part: 29 passed` | 05e664d, r25 | met after recording |
-| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, 27 checks passed; slack, levels and record failed | 05e664d, r25 | missed |
-| Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 05e664d, r25 | met |
-| Setup and hold, top, every mode and corner | met | setup -20.9 ps (func) and -97.7 ps (shift) at SS, hold -0.9 ps at FF (sign-off) | 05e664d, r25 | missed |
-| Flat timing across the hierarchy, every mode and corner | met | SS setup -20.9 ps (func), -70.7 ps (shift); FF hold -1.3 ps (func), -4.4 ps (shift); TT passes | 05e664d, r25 own check | missed |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 05e664d, r25 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 57.9 ps, both at SS (own check) | 05e664d, r25 | met |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 05e664d, r25 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 36.5 ps worst pair at SS (own check, extracted) | 05e664d, r25 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 39.6 ps (clk_core) | 05e664d, r25 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 323.3 to 328.5 ps to the pins, 239.9 to 240.7 ps mean and 273.1 to 273.9 ps worst inside | 05e664d, r25 own check | missed inside (3.9 ps) |
-| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 92.9% on M6 and M7 (117 nets), both under the leaf-level rule of the specification's section 6 | 05e664d, r25 own check | partition met, top missed |
-| SLVT share | at most 35% of cells | eq_part 18.6%, top 17.0% | 05e664d, r25 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 05e664d, r25 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,666 synthesized, 25,957 placed | 05e664d, r25 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | 05e664d, r25 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 05e664d, r25 | met |
-| DRC and LVS | clean | both levels passed | 05e664d, r25 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 05e664d, r25 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | 01c49a0, r26 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | 01c49a0, r26 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 01c49a0, r26 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items; 16 of 16 also on the RTL of commit 17f8637, in a development checkout | 01c49a0, r26 sign-off | met |
+| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | 01c49a0, r26 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 01c49a0, r26 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` (also in both makes of r27, same figures) | 01c49a0, r26 | met |
+| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`; r27's top stopped at its ECO stage (96 routing violations) | 01c49a0, r26 | missed |
+| Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 01c49a0, r26 | met |
+| Setup and hold, top, every mode and corner | met | setup -15.2 ps (func, the reset path to `out_data[60]`) and +47.9 ps (shift) at SS, hold +5.0 ps (func) and +1.1 ps (shift) at FF (sign-off); r27's routed base, before its ECO stage, +7.8 ps at SS in func | 01c49a0, r26 | missed |
+| Flat timing across the hierarchy, every mode and corner | met | SS setup -15.5 ps (func, the same reset path); every other corner and mode passes | 01c49a0, r26 own check | missed |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 01c49a0, r26 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 66.1 ps (`clock_column_2/A`), both at SS (own check); r27's routed base 72.6 ps (`clock_branch_3_north_1/A`) | 01c49a0, r26 | partition met, top missed |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 01c49a0, r26 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 42.8 ps worst pair at SS (own check, extracted) | 01c49a0, r26 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 43.3 ps (clk_core) | 01c49a0, r26 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 324.1 to 329.9 ps to the pins, 240.0 to 241.1 ps mean and 273.2 to 274.3 ps worst inside | 01c49a0, r26 own check | missed inside (4.3 ps) |
+| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 95.4% on M6 and M7 (112 nets), both under the leaf-level rule of the specification's section 6; r27's routed base 94.4% (115 nets) | 01c49a0, r26 own check | met in r26; top missed in r27's routed base |
+| SLVT share | at most 35% of cells | eq_part 18.6%, top 16.4% | 01c49a0, r26 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 01c49a0, r26 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,627 synthesized, 25,994 placed | 01c49a0, r26 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | 01c49a0, r26 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 01c49a0, r26 | met |
+| DRC and LVS | clean | both levels passed | 01c49a0, r26 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 01c49a0, r26 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
