@@ -128,6 +128,17 @@ writes the database that it leaves with violations
 (``6_0_eco_violations.odb``, commit 0b0519d), so that the cells at each
 violation can be read; r27 ended before that change.
 
+Preview ECO database
+====================
+
+The preview build's ECO stage ran again with commit 0b0519d and wrote
+``6_0_eco_violations.odb`` with the same 96 violations. Of the first 24
+violation sites, 23 lie on or beside a buffer that the ECO stage's slew
+repair added (``load_slew*`` and ``wire*``, mostly BUFx2, numbered from
+12,3xx), and one at ``u_stream_io/out_rst_n``, the new reset register,
+in the bottom row at x = 752.5 um. The next step is the legalization of the
+slew repair's buffers (their padding and pin access), not the router.
+
 Not run
 =======
 
