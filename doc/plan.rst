@@ -1011,12 +1011,12 @@ as resized, so they are legalized and their nets routed again.
 The ECO stage's detailed router can stop at a pin without an access point
 (DRT-1231) on a net that the edits did not touch. The router then runs
 again from the state before its first run, with that net's wire cleared
-too, and a run that ends with violations is followed by one run from every
-wire destroyed; violations left after that fail the stage, which writes
-its database first. In run r27 all three runs ended on the same 96
-violations on M1 to M3, at new cells in the west column and at the strip
-trunk buffers' pins, so they come from the legalized placement of the
-edits.
+too. Violations left by a run that ends fail the stage, which writes its
+database first. In run r27 the rerun ended on 96 violations on M1 to M3,
+and a further run from every wire destroyed ended on the same 96, so they
+come from the legalized placement of the edits (23 of the first 24 sites
+at the slew repair's new buffers), and the stage no longer makes that
+further run.
 
 The table below counts the nets that the earlier rule (every load a clock
 buffer) put above the leaf level, with their guide wire from the global

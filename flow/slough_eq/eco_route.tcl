@@ -100,33 +100,15 @@ split_trunk_guides eco
 # The router can stop at a pin without an access point (DRT-1231) on a net
 # next to a moved cell that the edits did not touch. That net's wire goes
 # too, and the router runs again from the state before the first run, with
-# the changed nets' wires of the stopped run cleared as well.
-#
-# A run that ends with violations that its iterations no longer clear (run
-# r27: 96, from the fourth iteration to the last, on M1 and M2 at new cells
-# in the west column and at strip trunk buffers' pins) is followed by one
-# run from every wire destroyed, on the global routes' guides, as the
-# flow's route stage runs. In run r27 that run ended with the same 96.
+# the changed nets' wires of the stopped run cleared as well. Violations
+# left by a run that ends come from the cells' placement: in run r27 a run
+# from every wire destroyed ended on the same 96 as the rerun before it.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-set attempts 4
-set routed_whole 0
+set attempts 3
 for {set attempt 1} {1} {incr attempt} {
     set route_command [list detailed_route -output_drc $drc_report -verbose 1]
     if {![catch {tee -variable route_log $route_command} message]} {
-        set drc_count [trunk_route_violations eco $drc_report]
-        if {$drc_count == 0 || $routed_whole || $attempt == $attempts} {
-            break
-        }
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        set routed_whole 1
-        utl::warn FLW 1215 "eco: detailed routing left $drc_count violations, all $destroyed wires routed again"
-        continue
+        break
     }
     set nets [dict create]
     foreach line [split $route_log \n] {

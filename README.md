@@ -116,7 +116,9 @@ shorter, with the same result; it was not rebuilt. Later commits: 17f8637
 (the output registers' own reset stage, its reset tree, and the move of
 lifted clock runs into the gaps between M7 straps), f8c248f, f742097 and
 0b0519d (the ECO stage's routing retries and its database on failure),
-built in run r27 except 0b0519d, with no top sign-off; 8e83b1d names the
+built in run r27 except 0b0519d, with no top sign-off; the run from every
+wire destroyed that f742097 added is taken out again, since it ended on
+the same 96 violations; 8e83b1d names the
 earlier leaf rule at the trunk-layer shares of releases 1.0 to 1.2 (documents
 only).
 
