@@ -128,6 +128,9 @@ writes the database that it leaves with violations
 (``6_0_eco_violations.odb``, commit 0b0519d), so that the cells at each
 violation can be read; r27 ended before that change.
 
+``runs/slough_eq_final_r27.png`` is r27's routed base (before the ECO
+stage), from the route stage's picture, reduced to 32 colours.
+
 Preview ECO database
 ====================
 
