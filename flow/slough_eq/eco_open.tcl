@@ -69,3 +69,29 @@ foreach net [$block getNets] {
         dict set old_pins [$net getName] [net_pins $net]
     }
 }
+
+# Nets that the edits changed: every net of a new or resized cell, and every
+# net whose pins differ from the state above. These are timed from the
+# global route; every other net keeps its extracted parasitics.
+proc edited_nets {} {
+    set block [ord::get_db_block]
+    set nets  [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::old_masters $name] && [dict get $::old_masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                dict set nets [$iterm getNet] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $::old_pins $name] || [dict get $::old_pins $name] ne [net_pins $net])} {
+            dict set nets $net 1
+        }
+    }
+    return $nets
+}

@@ -35,28 +35,15 @@ check_placement -verbose
 
 set added   0
 set resized 0
-set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old_masters $name]} {
         incr added
     } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
         incr resized
-    } else {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            dict set changed [$iterm getNet] 1
-        }
     }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net])} {
-        dict set changed $net 1
-    }
-}
+set changed [edited_nets]
 set removed [expr {$cells_before - $fillers + $added - [llength [$block getInsts]]}]
 
 set unrouted 0
@@ -90,7 +77,7 @@ enter_func
 # Detailed routing
 # ---------------------------------------------------------------------------
 
-# The strip trunk's guides are cut into short pieces (split_trunk_guides,
+# The clock trunk's guides are cut into short pieces (split_trunk_guides,
 # trunk_reroute.tcl), so that the router's guides-tiles iterations, which
 # moved the strip trunk from M6 to M4 in run r23, open only a short stretch.
 set ::trunk_reroute_procs_only 1
@@ -142,7 +129,7 @@ if {$drc_count > 0} {
     utl::error FLW 1216 "eco: detailed routing left $drc_count violations ($drc_report)"
 }
 
-# Bent strip trunk nets are routed again.
+# Bent clock trunk nets are routed again.
 reroute_trunk_nets eco $::env(REPORTS_DIR)/6_0_eco_trunk_drc.rpt
 
 # ---------------------------------------------------------------------------

@@ -13,24 +13,36 @@
 # Steiner length, much of it on M2, which the resizer's own Steiner
 # estimate does not show. A net whose worst load is far along its wire gets buffers at
 # equal lengths of that wire. Shorter misses are left to repair_design.
-# The margin is the stage's own, wider than the flow's 20%, because the
-# routed slews in the west column read up to 45% over this session's
-# estimate in the first runs of the stage.
-set slew_margin    35
-set data_target    [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
-set data_buffer    BUFx12f_ASAP7_75t_SL
-set route_split_um 40.0
-
+#
+# Two margins: a net that the edits changed is timed from the global route,
+# whose slews read up to 45% under the routed ones in the west column in
+# the first runs of the stage, so it is repaired to 35% under the limit.
+# Every other net keeps the base's extracted parasitics and is repaired to
+# 10% under it, for the coupling that its new neighbours bring. With 35%
+# on every net the repair hung 502 buffers on 248 nets of run r27's base,
+# which had one data pin over the limit; they crowded the west column, and
+# detailed routing ended there on 96 violations that three reruns kept.
+set slew_margin      35
+set extracted_margin 10
+set data_target      [expr {$data_slew_limit * (1.0 - $slew_margin / 100.0)}]
+set extracted_target [expr {$data_slew_limit * (1.0 - $extracted_margin / 100.0)}]
+set data_buffer      BUFx12f_ASAP7_75t_SL
+set route_split_um   40.0
 
 set data_buffers 0
-set seen [dict create]
+set seen    [dict create]
+set edited  [edited_nets]
 foreach miss [slew_misses $data_target 0] {
     lassign $miss net iterm slew
     if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
         continue
     }
+    set target [expr {[dict exists $edited $net] ? $data_target : $extracted_target}]
+    if {$slew <= $target} {
+        continue
+    }
     dict set seen $net 1
-    incr data_buffers [split_route $net $iterm $slew $data_target $route_split_um $data_buffer eco_slew]
+    incr data_buffers [split_route $net $iterm $slew $target $route_split_um $data_buffer eco_slew]
 }
 utl::info FLW 1205 "eco: $data_buffers buffers on long data nets"
 
@@ -60,7 +72,22 @@ foreach cell $clock_sinks {
 }
 set sink_cells {SDFH* DFF* DHL* DLL* ICG*}
 set_dont_use $sink_cells
+# Every net first, to the extracted margin, then the edited nets alone (the
+# first pass's new ones among them), to the wider one. The other nets are
+# held with set_dont_touch in the second pass.
+repair_design -slew_margin $extracted_margin -verbose
+set edited [edited_nets]
+set held {}
+foreach net [get_nets -hierarchical *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL" && ![$db_net isSpecial] && ![$db_net isDoNotTouch] && ![dict exists $edited $db_net]} {
+        lappend held $net
+    }
+}
+utl::info FLW 1237 "eco: [dict size $edited] edited nets repaired to $slew_margin% under the limit, [llength $held] held"
+set_dont_touch $held
 repair_design -slew_margin $slew_margin -verbose
+unset_dont_touch $held
 unset_dont_use $sink_cells
 set_dont_use $::env(DONT_USE_CELLS)
 set resized_sinks 0

@@ -60,8 +60,18 @@ proc via_guides {net from to box} {
 }
 
 # Free M7 width of the column from x0 to x1, and the left edge of the
-# column at the centre of the nearest gap.
-proc gap_column {x0 x1 origin cell gaps} {
+# column at the centre of the nearest gap that no partition or macro
+# covers between y0 and y1. In run r27 clock_column_1_net's run went into
+# the gap over u_part0's west edge, where its M6 jogs had no room, and the
+# detailed router laid it on M5 beside the gap.
+proc gap_column {x0 y0 x1 y1 origin cell gaps} {
+    set covered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            lappend covered [list [$box xMin] [$box xMax]]
+        }
+    }
     set free 0
     set best ""
     set centre [expr {($x0 + $x1) / 2}]
@@ -69,9 +79,20 @@ proc gap_column {x0 x1 origin cell gaps} {
         lassign $gap left right
         incr free [expr {max(0, min($x1, $right) - max($x0, $left))}]
         set middle [expr {($left + $right) / 2}]
-        if {$best eq "" || abs($middle - $centre) < abs($best - $centre)} {
+        set column [expr {$origin + (($middle - $origin) / $cell) * $cell}]
+        set clear 1
+        foreach span $covered {
+            if {[lindex $span 0] < $column + $cell && [lindex $span 1] > $column} {
+                set clear 0
+            }
+        }
+        if {$clear && ($best eq "" || abs($middle - $centre) < abs($best - $centre))} {
             set best $middle
         }
+    }
+    if {$best eq ""} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        utl::error FLW 1261 [format "grt_share: no gap between M7 straps clear of the partitions near x = %.2f um" [expr {double($x0) / $dbu}]]
     }
     return [list $free [expr {$origin + (($best - $origin) / $cell) * $cell}]]
 }
@@ -107,7 +128,7 @@ proc lift_trunk_runs {names origin cell layers gaps} {
             odb::dbGuide_destroy $guide
             if {$vertical} {
                 set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
-                lassign [gap_column $x0 $x1 $origin $cell $gaps] free gap_x0
+                lassign [gap_column $x0 $y0 $x1 $y1 $origin $cell $gaps] free gap_x0
             } else {
                 set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
                 set free $cell

@@ -1,5 +1,5 @@
 # ===========================================================================
-# trunk_reroute.tcl : strip trunk nets kept straight on the trunk layers
+# trunk_reroute.tcl : clock trunk nets kept straight on the trunk layers
 # ===========================================================================
 
 # The strip trunk's nets carry the double-spacing rule (grt_before.tcl) and
@@ -45,9 +45,24 @@
 # where it runs on its own, and by eco_route.tcl, which sets
 # ::trunk_reroute_procs_only and calls the procedures itself.
 
-set ::trunk_min_share    98.0
-set ::trunk_cuts_per_pin 2
-set ::trunk_guide_cells  8
+#
+# The other nets above the leaf level (branches, columns, taps and the
+# trunk's last nodes) have guides on the trunk layers too, and the router
+# bent three of them off in run r27's route stage: clock_column_1_net ran
+# 110 um on M5 beside its M7 guide in an empty gap between straps,
+# clock_branch_3_head_net 78 um on M4 in pieces of one work unit under its
+# M6 guide, and clock_branch_4_fork_net 62 um on M5 and M3. With them the
+# top's share read 94.4% and the branch's far pin 72.6 ps. Straight, such
+# a net has at most 1.5 um a pin off the trunk layers (run r27, 112 nets),
+# so one with more than 3 um a pin is bent and is routed again with the
+# strip nets. A net of this kind still bent afterwards is reported, and
+# the clock check of the routed database judges it.
+source $::env(EQ_COMMON_DIR)/clock_nets.tcl
+
+set ::trunk_min_share      98.0
+set ::trunk_cuts_per_pin   2
+set ::trunk_off_per_pin    3.0
+set ::trunk_guide_cells    8
 set ::trunk_reroute_rounds 3
 
 # Wire of one net by layer: {trunk-layer length, total length, M5-M6 vias}.
@@ -118,7 +133,40 @@ proc bent_trunk_nets {caller} {
     if {$checked == 0} {
         utl::error FLW 1272 "$caller: no net carries the clock_trunk spacing rule"
     }
+
+    # Nets above the leaf level on the default rule
+    set plain 0
+    foreach net [dict get [clock_net_levels $caller] trunk] {
+        if {[$net getNonDefaultRule] eq $rule} {
+            continue
+        }
+        incr plain
+        lassign [trunk_net_figures $net] trunk total cuts
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        set off  [expr {($total - $trunk) / double($dbu)}]
+        if {$total > 0 && $off > $::trunk_off_per_pin * $pins} {
+            lappend bent $net
+            utl::info FLW 1280 [format "%s: %-30s %d pins, %6.1f um, %5.1f um off %s, bent" \
+                $caller [$net getName] $pins [expr {$total / double($dbu)}] $off $::env(EQ_TRUNK_LAYERS)]
+        }
+    }
+    utl::info FLW 1281 "$caller: $plain other nets above the leaf level checked"
     return $bent
+}
+
+# Nets above the leaf level, those of the spacing rule first.
+proc trunk_nets {caller} {
+    set rule  [[ord::get_db_block] findNonDefaultRule clock_trunk]
+    set ruled {}
+    set plain {}
+    foreach net [dict get [clock_net_levels $caller] trunk] {
+        if {[$net getNonDefaultRule] eq $rule} {
+            lappend ruled $net
+        } else {
+            lappend plain $net
+        }
+    }
+    return [concat $ruled $plain]
 }
 
 # Violations in a router report; a missing report fails.
@@ -132,7 +180,7 @@ proc trunk_route_violations {caller drc_report} {
     return $count
 }
 
-# Guides of the spacing rule's nets on the trunk layers longer than
+# Guides of the nets above the leaf level on the trunk layers longer than
 # ::trunk_guide_cells global cells, cut into pieces of that many cells, each
 # starting one cell before the last one ends.
 proc split_trunk_guides {caller} {
@@ -148,10 +196,7 @@ proc split_trunk_guides {caller} {
     set layers [split $::env(EQ_TRUNK_LAYERS) -]
     set cut    0
     set pieces 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne $rule} {
-            continue
-        }
+    foreach net [trunk_nets $caller] {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set along_x [expr {[$box dx] >= [$box dy]}]
@@ -181,23 +226,23 @@ proc split_trunk_guides {caller} {
             }
         }
     }
-    utl::info FLW 1279 "$caller: $cut strip trunk guides cut into $pieces pieces of at most $::trunk_guide_cells global cells"
+    utl::info FLW 1279 "$caller: $cut clock trunk guides cut into $pieces pieces of at most $::trunk_guide_cells global cells"
     return $cut
 }
 
 # Bent nets routed again, in up to ::trunk_reroute_rounds rounds, since the
-# router's own iterations in one round can bend another strip net. The
+# router's own iterations in one round can bend another trunk net. The
 # router's report goes to drc_report. Returns the nets routed again.
 proc reroute_trunk_nets {caller drc_report} {
     set routed 0
     for {set round 1} {$round <= $::trunk_reroute_rounds} {incr round} {
         set bent [bent_trunk_nets $caller]
         if {[llength $bent] == 0} {
-            utl::info FLW 1274 "$caller: no strip trunk net bent after $routed nets routed again"
+            utl::info FLW 1274 "$caller: no clock trunk net bent after $routed nets routed again"
             return $routed
         }
         set names [lmap net $bent {$net getName}]
-        utl::info FLW 1275 "$caller: round $round, [llength $bent] strip trunk nets routed again: $names"
+        utl::info FLW 1275 "$caller: round $round, [llength $bent] clock trunk nets routed again: $names"
 
         # The clock layer range is a setting of the session, not of the
         # database: grt_before.tcl sets it again (and the spacing rule, as
@@ -212,13 +257,19 @@ proc reroute_trunk_nets {caller drc_report} {
         detailed_route -output_drc $drc_report -verbose 1
         set violations [trunk_route_violations $caller $drc_report]
         if {$violations > 0} {
-            utl::error FLW 1276 "$caller: detailed routing of the strip trunk left $violations violations ($drc_report)"
+            write_db $::env(RESULTS_DIR)/${caller}_violations.odb
+            utl::error FLW 1276 "$caller: detailed routing of the clock trunk left $violations violations ($drc_report)"
         }
         incr routed [llength $bent]
     }
+    set rule  [[ord::get_db_block] findNonDefaultRule clock_trunk]
     set still [bent_trunk_nets $caller]
+    set ruled [lmap net $still {expr {[$net getNonDefaultRule] eq $rule ? [$net getName] : [continue]}}]
+    if {[llength $ruled] > 0} {
+        utl::error FLW 1277 "$caller: still bent after $::trunk_reroute_rounds rounds: $ruled"
+    }
     if {[llength $still] > 0} {
-        utl::error FLW 1277 "$caller: still bent after $::trunk_reroute_rounds rounds: [lmap net $still {$net getName}]"
+        utl::warn FLW 1282 "$caller: still bent after $::trunk_reroute_rounds rounds: [lmap net $still {$net getName}]"
     }
     return $routed
 }
