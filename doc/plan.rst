@@ -907,9 +907,10 @@ detailed router routes every net of a violation again inside the boxes of
 its global guides, merged where they touch. In run r23's ECO stage one such
 iteration moved all eleven strip nets from M6 to M4, because their guides
 touch end to end along the strip and merge into one box. Before the ECO
-stage's router, and before any strip net is routed again, the strip nets'
-guides on M6 and M7 are therefore cut into pieces of eight global routing
-cells that overlap by one, so that a violation opens 4.6 um of the strip;
+stage's router, and before any clock net is routed again, the guides on M6
+and M7 of every net above the leaf level are therefore cut into pieces of
+eight global routing cells that overlap by one, so that a violation opens
+4.6 um of the strip;
 the router merges the pieces back into the same intervals when it routes.
 Calling the router for its first three iterations only, which never reach
 the guides-tiles iterations, did not converge in a scratch session of
@@ -917,8 +918,10 @@ r23's databases (35 violations left after the first call, 70 after the
 second). After the route stage's router and after the ECO stage's, a strip
 net with more than two M5-M6 vias a pin or less than 98% of its wire on M6
 and M7 is bent: its wire is destroyed, global routing routes it again on
-the clock layers, and the router routes it among the routed nets. A net
-still bent afterwards fails the stage (``flow/slough_eq/trunk_reroute.tcl``).
+the clock layers, and the router routes it among the routed nets. A strip
+net still bent afterwards fails the stage. Any other net still bent is
+reported, and the clock check of the routed database judges it
+(``flow/slough_eq/trunk_reroute.tcl``).
 
 The west column hangs on the node above channel 0, so that the chains
 between the column and ``u_part0`` share the whole trunk. Its head at that
@@ -1008,15 +1011,22 @@ all swaps of the round, until the session reads 70 ps of shift setup.
 Sign-off read 32 ps less than the session in r25. The swapped cells count
 as resized, so they are legalized and their nets routed again.
 
+The ECO stage repairs slew in two passes. A net that keeps its routed wire
+is timed from the base's extracted parasitics and repaired to 10% under the
+90 ps limit, for the coupling of its new neighbours. A net that the edits
+changed is timed from the global route, whose slews read up to 45% under
+the routed ones in the west column, and is repaired to 35% under the limit,
+with every other net held. On run r27's routed base, which had one data pin
+over the limit, a single margin of 35% on every net added 502 buffers, and
+the ECO stage's router ended on 96 violations among them in the west
+column. The two margins added 4 buffers on the same base, and the router
+finished clean.
+
 The ECO stage's detailed router can stop at a pin without an access point
 (DRT-1231) on a net that the edits did not touch. The router then runs
 again from the state before its first run, with that net's wire cleared
 too. Violations left by a run that ends fail the stage, which writes its
-database first. In run r27 the rerun ended on 96 violations on M1 to M3,
-and a further run from every wire destroyed ended on the same 96, so they
-come from the legalized placement of the edits (23 of the first 24 sites
-at the slew repair's new buffers), and the stage no longer makes that
-further run.
+database first.
 
 The table below counts the nets that the earlier rule (every load a clock
 buffer) put above the leaf level, with their guide wire from the global
@@ -1099,11 +1109,14 @@ the detailed router took the whole net to M5 and its load read 66.1 ps of
 slew at SS. A vertical run whose column of global cells has less than half
 a cell of M7 between straps now moves to the column at the centre of the
 nearest gap (``flow/slough_eq/m7_gaps.tcl``), with an M6 jog at each end.
-In run r27 that took 20 of 45 runs into a gap, but the detailed router
-still routed ``clock_column_1_net`` on M5 (111.2 um) and left the gap's M7
-column empty, and it laid ``clock_branch_3_head_net`` 71.6 um on M4 under
-its M6 guide along the north strip. The routed base read 94.4%, under the
-95%, and a worst clock pin of 72.6 ps at SS (``clock_branch_3_north_1/A``).
+A gap over a partition is skipped, because the jogs have no room at the
+partition's edge. The detailed router can still bend such a net off the
+trunk layers in its guides-tiles iterations. Straight, a net above the
+leaf level has at most 1.5 um a pin of its wire below M6 (run r27, 112
+nets), so after the route stage's router a net with more than 3 um a pin
+there is routed again, as the strip nets are. In run r27 three nets were
+bent by 62 to 114 um, and the routed share read 94.4% with a worst clock
+pin of 72.6 ps at SS.
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
