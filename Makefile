@@ -144,7 +144,7 @@ eq_part-final: $(PART_STAMPS)/final.done
 eq_part-views: $(PART_STAMPS)/views.done
 
 $(PART_STAMPS)/cts.hash: $(PART_STAMPS)/place.hash FORCE
-	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/clock_split.tcl flow/common/hold_repair.tcl flow/common/hold.mk,)
+	$(call stamp,$(PART_STAMPS:$(ROOT)/%=%)/place.hash $(PART_BACKEND) flow/common/cts_before.tcl flow/common/cts_after.tcl flow/common/delay_chains.tcl flow/common/clock_split.tcl flow/common/hold_repair.tcl flow/common/hold.mk,)
 
 $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
 	$(call orfs,eq_part,backend.mk) clean_cts

@@ -1,8 +1,14 @@
 # ===========================================================================
-# cts_after.tcl : macro clocks, constraints, timing repair
+# cts_after.tcl : delay chains, macro clocks, constraints, repair
 # ===========================================================================
 
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Delay chains of the latency balancing
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] delay_chains.tcl]
 
 # ---------------------------------------------------------------------------
 # Leaves of each macro clock net
