@@ -774,8 +774,14 @@ and 1.2 mW for each fakeregfile_32x46, which is 14.1 mW a partition.
 
 The clock enters at the west edge. Inside a partition the trunk is on M5 and
 M6 and the leaves are built by CTS. The SRAM clock pins hang on the register
-tree. ``clk_apb`` has a small tree in the west column. Every clock pin sees at
-most 60 ps of slew.
+tree. The tree builder balances the ungated tree and the pair gates' trees to
+the clk_pipe tree with chains of delay buffers, and each chain is then cut
+back by whole buffers while its registers still arrive, on average, after the
+clk_pipe registers (``flow/common/delay_chains.tcl``). Without the cut every
+chain overshot by about a buffer, and the SRAM clock pins, which hang below
+the ungated chain, arrived 23.6 ps after the latest clk_pipe register (runs r27
+and r28p-1). ``clk_apb`` has a small tree in the west column. Every clock pin
+sees at most 60 ps of slew.
 
 A leaf net is a clock net that drives a register clock pin (flip-flop, latch
 or lockup latch) or an SRAM clock pin. Every other clock net lies above the
@@ -1124,7 +1130,10 @@ a partition is therefore 270 ps at SS. The plan's 200 ps assumed a tree of
 four levels, while the partition's tree has five to six from its pin to the
 SRAM and register clock pins. The partition is not rebuilt for it, because
 the top balances to whatever insertion the view gives, and the skew through
-the hierarchy is held separately.
+the hierarchy is held separately. With the delay chains cut back (section 6),
+the partition's clock pins arrive at 263.2 to 289.8 ps late at SS, 275.9 ps
+mean, against 266.5 to 312.5 ps before (runs r28p-1 and r27). The top has not
+been rebuilt on that partition.
 
 7. Sizes as built
 =================

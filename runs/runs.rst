@@ -314,6 +314,16 @@ level. No run before r25 was measured under that rule.
      - 0
      - 96 (top ECO stage)
      - SIGNOFF PASS eq_part (29); top not signed off: its ECO stage's router left 96 violations after a run from every wire destroyed; routed base trunk share 94.4%, worst clock pin 72.6 ps
+   * - r28p-1
+     - eq_part
+     - 5f6e3ac (clock tree stage on, from r27's placed partition)
+     - delay chains cut back: clock tree to GDS, views, clock check, partition sign-off
+     - +6.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS eq_part (28; lock not applicable, no ../shared/lock); clock pins at SS 263.2 to 289.8 ps, mean 275.9 ps (r27: 266.5 to 312.5 ps); 4,936.7 um2 cells; top not rebuilt
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
