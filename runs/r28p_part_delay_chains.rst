@@ -171,13 +171,47 @@ ended as below:
 Against r27 the cell area fell from 4,962.8 to 4,936.7 um2, the wire from
 175,150 to 175,030 um and the power from 51.976 to 51.916 mW.
 
+r28p-2: the partition inside run r27's top
+==========================================
+
+The hierarchy check was then run on the r28p-1 partition inside run r27's
+routed top, after that top's ECO stage of commit db3cd82 (flat timing at SS
+in func with both levels' extracted parasitics, ``scripts/flat_timing.tcl``
+and ``scripts/hier_skew.tcl``). The same top with r27's partition was timed
+beside it. The top was balanced to r27's partition views, so the figures
+for r28p-1 are estimates until a top is built on its views.
+
+.. code-block:: text
+
+   partition      pin    regs mean     regs max
+   u_part0     326.7        237.4        253.1
+   u_part7     321.7        236.6        252.3
+   hier_skew: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition in r27's top
+     - Insertion inside the partitions, max
+     - Means
+     - Worst pair across ports
+     - hier_skew
+   * - r27
+     - 273.0 to 273.9 ps
+     - 239.8 to 240.7 ps
+     - within 100 ps
+     - FAIL (8 partitions over 270 ps)
+   * - r28p-1
+     - 252.2 to 253.1 ps
+     - 236.5 to 237.4 ps
+     - -58.9 ps (top to partition)
+     - PASS
+
+Flat timing at SS in func passed with both partitions (setup +7.7 ps).
+
 What was not run
 ================
 
-The top was not rebuilt on this partition, so the insertion inside the top
-(``scripts/hier_skew.tcl``) was not measured. Run r26's hierarchy check
-read 274.3 ps on a partition with r27's sign-off figures, whose midpoint
-figure above is 283.8 ps. The same offset would put r28p-1 near 253 ps,
-but that is an estimate. The sign-off found no ``../shared/lock`` beside the build
-checkout, so its lock check was not applicable. The project's own checks
-(``make own-checks``) were not run.
+No top was built on the r28p-1 partition. The partition's sign-off ran in
+a work tree without the locked limits beside it, so its lock check was not
+applicable. The other own checks (``make own-checks``) were not run.

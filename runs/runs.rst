@@ -323,7 +323,17 @@ level. No run before r25 was measured under that rule.
      - +5.2 (FF)
      - 0
      - 0
-     - SIGNOFF PASS eq_part (28; lock not applicable, no ../shared/lock); clock pins at SS 263.2 to 289.8 ps, mean 275.9 ps (r27: 266.5 to 312.5 ps); 4,936.7 um2 cells; top not rebuilt
+     - SIGNOFF PASS eq_part (28; lock not applicable in its work tree); clock pins at SS 263.2 to 289.8 ps, mean 275.9 ps (r27: 266.5 to 312.5 ps); 4,936.7 um2 cells; top not rebuilt
+   * - r28p-2
+     - both
+     - db3cd82 (r27's routed top after this commit's ECO stage) with r28p-1's partition
+     - flat timing at SS in func and the hierarchy check only
+     - +7.7
+     - 0
+     - -
+     - -
+     - -
+     - hier_skew PASS: insertion inside the partitions 252.2 to 253.1 ps against 270 ps (r27's partition in the same top: 273.0 to 273.9 ps); an estimate, since the top was balanced to r27's partition views
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
