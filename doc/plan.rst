@@ -1026,7 +1026,7 @@ with every other net held. On run r27's routed base, which had one data pin
 over the limit, a single margin of 35% on every net added 502 buffers, and
 the ECO stage's router ended on 96 violations among them in the west
 column. The two margins added 4 buffers on the same base, and the router
-finished clean.
+finished clean (run r28e).
 
 The ECO stage's detailed router can stop at a pin without an access point
 (DRT-1231) on a net that the edits did not touch. The router then runs

@@ -44,60 +44,133 @@ set layers [split $::env(EQ_TRUNK_LAYERS) -]
 # between at both ends. The detailed router, which counts real tracks,
 # then finds room on M7 that the global cells do not show.
 #
-# A vertical run whose column lies under an M7 strap pair has no M7 track
-# at all, and the detailed router then routed the whole net on M5 (run
-# r26: clock_column_1_net at x = 40.47 um, 121.9 um of M5, 66.1 ps of slew
-# at its load). Such a run moves to the column at the centre of the
-# nearest gap between straps (m7_gaps.tcl), with an M6 jog at each end.
+# A run whose column lies under an M7 strap pair, or whose row lies under
+# an M6 strap pair, has no track of its layer at all, whether the global
+# router put it there or below. The detailed router then took it off the
+# trunk layers: in run r26 clock_column_1_net lay 121.9 um on M5 (66.1 ps
+# of slew at its load), in run r27 clock_branch_4_fork_net's south leg ran
+# on M5 and M3 under the strap pair west of channel 4's gap, and
+# clock_branch_3_head_net zigzagged between M6 and M4 for 105 um under the
+# M6 strap pair at y = 119.7 um, with 72.6 ps at its load. Such a run
+# moves into the nearest gap between straps (m7_gaps.tcl for M7).
 source [file join [file dirname [info script]] m7_gaps.tcl]
 
 proc via_guides {net from to box} {
     set tech [ord::get_db_tech]
-    for {set level $from} {$level < $to} {incr level} {
+    for {set level [expr {min($from, $to)}]} {$level < max($from, $to)} {incr level} {
         odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
             [odb::new_Rect {*}$box] 0
     }
 }
 
-# Free M7 width of the column from x0 to x1, and the left edge of the
-# column at the centre of the nearest gap that no partition or macro
-# covers between y0 and y1. In run r27 clock_column_1_net's run went into
-# the gap over u_part0's west edge, where its M6 jogs had no room, and the
-# detailed router laid it on M5 beside the gap.
-proc gap_column {x0 y0 x1 y1 origin cell gaps} {
-    set covered {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        if {[[$inst getMaster] isBlock] && [$box yMin] < $y1 && [$box yMax] > $y0} {
-            lappend covered [list [$box xMin] [$box xMax]]
+# Gaps between the M6 straps, as {bottom top}, like m7_strap_gaps.
+proc m6_strap_gaps {min_width} {
+    set straps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+                    lappend straps [list [$box yMin] [$box yMax]]
+                }
+            }
         }
     }
+    set gaps {}
+    set edge 0
+    foreach strap [lsort -integer -index 0 -unique $straps] {
+        lassign $strap bottom top
+        if {$bottom - $edge > $min_width} {
+            lappend gaps [list $edge $bottom]
+        }
+        set edge [expr {max($edge, $top)}]
+    }
+    lappend gaps [list $edge [[[ord::get_db_block] getDieArea] yMax]]
+    return $gaps
+}
+
+# Spans of the partitions across the band from low to high, on the axis
+# across it.
+proc covered_spans {low high vertical} {
+    if {![info exists ::partition_boxes]} {
+        set ::partition_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend ::partition_boxes [$inst getBBox]
+            }
+        }
+    }
+    set spans {}
+    foreach box $::partition_boxes {
+        if {$vertical && [$box yMin] < $high && [$box yMax] > $low} {
+            lappend spans [list [$box xMin] [$box xMax]]
+        } elseif {!$vertical && [$box xMin] < $high && [$box xMax] > $low} {
+            lappend spans [list [$box yMin] [$box yMax]]
+        }
+    }
+    return $spans
+}
+
+proc clear_of {spans from to} {
+    foreach span $spans {
+        if {[lindex $span 0] < $to && [lindex $span 1] > $from} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Free trunk-layer width of the column (or row) from x0 to x1, and the
+# start of the global cell at the centre of the nearest gap that no
+# partition covers along the run. In run r27 clock_column_1_net's run went
+# into the gap over u_part0's west edge, where its M6 jogs had no room, and
+# the detailed router laid it on M5 beside the gap. M6 gaps are wide, so a
+# row takes the nearest global cell wholly inside one instead of its centre.
+proc gap_cell {x0 x1 low high origin cell gaps vertical} {
+    set covered [covered_spans $low $high $vertical]
     set free 0
     set best ""
     set centre [expr {($x0 + $x1) / 2}]
     foreach gap $gaps {
         lassign $gap left right
         incr free [expr {max(0, min($x1, $right) - max($x0, $left))}]
-        set middle [expr {($left + $right) / 2}]
-        set column [expr {$origin + (($middle - $origin) / $cell) * $cell}]
-        set clear 1
-        foreach span $covered {
-            if {[lindex $span 0] < $column + $cell && [lindex $span 1] > $column} {
-                set clear 0
+        if {$vertical} {
+            set middle [expr {($left + $right) / 2}]
+            set start  [expr {$origin + (($middle - $origin) / $cell) * $cell}]
+            set starts [list $start]
+        } else {
+            set first  [expr {$origin + (($left - $origin + $cell - 1) / $cell) * $cell}]
+            set last   [expr {$origin + (($right - $origin) / $cell - 1) * $cell}]
+            set nearest [expr {$origin + (($x0 - $origin) / $cell) * $cell}]
+            set starts [lsort -unique -integer [list $first $last \
+                [expr {max($first, min($last, $nearest - $cell))}] [expr {max($first, min($last, $nearest + $cell))}]]]
+            if {$last < $first} {
+                set starts {}
             }
         }
-        if {$clear && ($best eq "" || abs($middle - $centre) < abs($best - $centre))} {
-            set best $middle
+        foreach start $starts {
+            set middle [expr {$start + $cell / 2}]
+            if {[clear_of $covered $start [expr {$start + $cell}]] &&
+                ($best eq "" || abs($middle - $centre) < abs($best + $cell / 2 - $centre))} {
+                set best $start
+            }
         }
     }
     if {$best eq ""} {
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        utl::error FLW 1261 [format "grt_share: no gap between M7 straps clear of the partitions near x = %.2f um" [expr {double($x0) / $dbu}]]
+        utl::error FLW 1261 [format "grt_share: no gap between straps clear of the partitions near %.2f um" [expr {double($x0) / $dbu}]]
     }
-    return [list $free [expr {$origin + (($best - $origin) / $cell) * $cell}]]
+    return [list $free $best]
 }
 
-proc lift_trunk_runs {names origin cell layers gaps} {
+# A run of more than one global cell goes to the trunk layer of its
+# direction. Where its column (row) has less than half a cell of that
+# layer between straps, it moves into a gap, with a jog at each end on the
+# layer that crosses it: M6 for a vertical run, M5 for a horizontal one,
+# whose ends may lie under M7 straps.
+proc lift_trunk_runs {names origin_x origin_y cell layers column_gaps row_gaps} {
     set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
     set dbu    [$block getDbUnitsPerMicron]
@@ -109,7 +182,10 @@ proc lift_trunk_runs {names origin cell layers gaps} {
     if {![info exists trunk_of(0)] || ![info exists trunk_of(1)]} {
         utl::error FLW 1258 "grt_share: the trunk layers $layers do not run both ways"
     }
-    set jog_level [$trunk_of(0) getRoutingLevel]
+    set jog_level(1) [$trunk_of(0) getRoutingLevel]
+    set jog_level(0) [expr {$bottom - 1}]
+    set jog_layer(1) $trunk_of(0)
+    set jog_layer(0) [$tech findRoutingLayer $jog_level(0)]
     set runs   0
     set moved  0
     set length 0
@@ -119,34 +195,49 @@ proc lift_trunk_runs {names origin cell layers gaps} {
             set box   [$guide getBox]
             set layer [$guide getLayer]
             set level [$layer getRoutingLevel]
-            if {$level >= $bottom || $level < 2 || max([$box dx], [$box dy]) <= $cell} {
+            if {$level < 2 || max([$box dx], [$box dy]) <= $cell} {
                 continue
             }
             set vertical [expr {[$box dy] > [$box dx]}]
             set target   $trunk_of($vertical)
             lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-            odb::dbGuide_destroy $guide
             if {$vertical} {
                 set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
-                lassign [gap_column $x0 $y0 $x1 $y1 $origin $cell $gaps] free gap_x0
+                lassign [gap_cell $x0 $x1 $y0 $y1 $origin_x $cell $column_gaps 1] free gap_start
             } else {
                 set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
-                set free $cell
+                lassign [gap_cell $y0 $y1 $x0 $x1 $origin_y $cell $row_gaps 0] free gap_start
             }
-            if {$free >= $cell / 2} {
+            set open [expr {$free >= $cell / 2}]
+            if {$level >= $bottom && ($layer ne $target || $open)} {
+                continue
+            }
+            odb::dbGuide_destroy $guide
+            if {$open} {
                 odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
                 foreach end $ends {
                     via_guides $net $level [$target getRoutingLevel] $end
                 }
             } else {
-                set gap_x1 [expr {$gap_x0 + $cell}]
-                odb::dbGuide_create $net $target $target [odb::new_Rect $gap_x0 $y0 $gap_x1 $y1] 0
+                set gap_end [expr {$gap_start + $cell}]
+                if {$vertical} {
+                    set run [list $gap_start $y0 $gap_end $y1]
+                } else {
+                    set run [list $x0 $gap_start $x1 $gap_end]
+                }
+                odb::dbGuide_create $net $target $target [odb::new_Rect {*}$run] 0
                 foreach end $ends {
                     lassign $end ex0 ey0 ex1 ey1
-                    via_guides $net $level $jog_level $end
-                    odb::dbGuide_create $net $trunk_of(0) $trunk_of(0) \
-                        [odb::new_Rect [expr {min($ex0, $gap_x0)}] $ey0 [expr {max($ex1, $gap_x1)}] $ey1] 0
-                    via_guides $net $jog_level [$target getRoutingLevel] [list $gap_x0 $ey0 $gap_x1 $ey1]
+                    if {$vertical} {
+                        set jog  [list [expr {min($ex0, $gap_start)}] $ey0 [expr {max($ex1, $gap_end)}] $ey1]
+                        set turn [list $gap_start $ey0 $gap_end $ey1]
+                    } else {
+                        set jog  [list $ex0 [expr {min($ey0, $gap_start)}] $ex1 [expr {max($ey1, $gap_end)}]]
+                        set turn [list $ex0 $gap_start $ex1 $gap_end]
+                    }
+                    via_guides $net $level $jog_level($vertical) $end
+                    odb::dbGuide_create $net $jog_layer($vertical) $jog_layer($vertical) [odb::new_Rect {*}$jog] 0
+                    via_guides $net $jog_level($vertical) [$target getRoutingLevel] $turn
                 }
                 incr moved
             }
@@ -154,7 +245,7 @@ proc lift_trunk_runs {names origin cell layers gaps} {
             incr length [expr {max([$box dx], [$box dy]) - $cell}]
         }
     }
-    utl::info FLW 1259 [format "grt_share: %d runs below %s moved up, %.1f um, %d of them into a gap between M7 straps" \
+    utl::info FLW 1259 [format "grt_share: %d runs moved onto %s, %.1f um, %d of them into a gap between straps" \
         $runs $::env(EQ_TRUNK_LAYERS) [expr {$length / double($dbu)}] $moved]
     return $runs
 }
@@ -210,4 +301,6 @@ set gaps [m7_strap_gaps [expr {round(0.5 * $dbu)}]]
 if {[llength $gaps] < 100} {
     utl::error FLW 1260 "grt_share: [llength $gaps] gaps between M7 straps"
 }
-lift_trunk_runs $::trunk_net_names [lindex $grid_x 0] $cell $layers $gaps
+set grid_y [[$block getGCellGrid] getGridY]
+lift_trunk_runs $::trunk_net_names [lindex $grid_x 0] [lindex $grid_y 0] $cell $layers $gaps \
+    [m6_strap_gaps [expr {round(0.5 * $dbu)}]]
