@@ -1112,17 +1112,39 @@ channel 6 (58.4 um).
 In run r26 the move took 43 runs (230.3 um) and the routed share read
 95.4%, but one run of ``clock_column_1_net`` lay under an M7 strap pair, so
 the detailed router took the whole net to M5 and its load read 66.1 ps of
-slew at SS. A vertical run whose column of global cells has less than half
-a cell of M7 between straps now moves to the column at the centre of the
-nearest gap (``flow/slough_eq/m7_gaps.tcl``), with an M6 jog at each end.
-A gap over a partition is skipped, because the jogs have no room at the
-partition's edge. The detailed router can still bend such a net off the
-trunk layers in its guides-tiles iterations. Straight, a net above the
-leaf level has at most 1.5 um a pin of its wire below M6 (run r27, 112
-nets), so after the route stage's router a net with more than 3 um a pin
-there is routed again, as the strip nets are. In run r27 three nets were
-bent by 62 to 114 um, and the routed share read 94.4% with a worst clock
-pin of 72.6 ps at SS.
+slew at SS. A run whose column of global cells has less than half a cell
+of M7 between straps, or whose row has less than half a cell of M6 between
+the M6 straps, has no track of its own layer. It moves into the nearest
+gap (``flow/slough_eq/m7_gaps.tcl`` for M7), whether the global router put
+it on the trunk layers or below, with an M6 jog at each end of a column and
+an M5 jog at each end of a row. A gap over a partition is skipped, because
+the jogs have no room at the partition's edge. The detailed router can
+still bend a net off the trunk layers in its guides-tiles iterations.
+Straight, a net above the leaf level has at most 1.5 um a pin of its wire
+below M6 (run r27, 112 nets), so after the route stage's router a net with
+more than 3 um a pin there is routed again, as the strip nets are.
+
+The table below gives the routed bases of runs r27 and r28r-2 (r27's clock
+tree database, routed with commit 2bae645).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed base at SS
+     - r27
+     - r28r-2
+   * - Runs moved onto M6 and M7 (into a gap)
+     - 45 (20)
+     - 62 (46)
+   * - Nets above the leaf level bent after the router
+     - 3 (62 to 114 um off M6 and M7)
+     - 0
+   * - Trunk-layer share
+     - 94.4%
+     - 97.9%
+   * - Worst clock pin slew
+     - 72.6 ps (``clock_branch_3_north_1/A``)
+     - 58.4 ps (``clock_branch_2_north_1/A``)
 
 The partition's own insertion is 231 ps mean and 256 ps worst at SS in the
 signed-off partition (run r06), and its view gives 261 ps. The budget inside
