@@ -135,3 +135,33 @@ routed base passed the clock pin slew and trunk-layer share limits.
    * - Trunk-layer share
      - 94.4%
      - 97.9%
+
+r28: release build of commit db3cd82, stopped at the top's route stage
+======================================================================
+
+The release build started at 04:54 in a fresh clone of db3cd82 with an
+empty ``build/`` folder. The clone's ``runs/signoff.csv`` later took the two
+figures recorded from r28e (commit f855c25), before any top sign-off, so
+its tree was no longer clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Graded kit, partition from synthesis to views and clock check
+     - as r27
+   * - Partition sign-off (beside the top's build)
+     - ``SIGNOFF PASS eq_part: 29 passed``, figures equal to r27's (setup +2.955 ps, hold +1.36 ps, 4,962.8 um2, 51.976 mW)
+   * - Top from synthesis to the route stage
+     - global route and detailed route iterations equal to r28r's (4824, 673, 325, 8, 0); the rerouting of ``clock_branch_3_head_net`` and ``clock_branch_4_fork_net`` ran its first round
+   * - Stopped at 07:56
+     - by hand, in the route stage's first rerouting round
+
+The run was stopped because r28r had shown that those two nets stay bent
+under db3cd82, so the top's clock check could not pass, and because the
+partition it carries predates the delay-chain cut of runs r28p-1 and
+r28p-2. A release of the later commits needs the partition and the top
+from their clock tree stages, which did not fit in the time left. The
+cores went to r28t below. No top sign-off, own checks or hand-off ran in
+r28. Release 1.3 stays run r26's build.

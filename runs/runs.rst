@@ -334,6 +334,46 @@ level. No run before r25 was measured under that rule.
      - -
      - -
      - hier_skew PASS: insertion inside the partitions 252.2 to 253.1 ps against 270 ps (r27's partition in the same top: 273.0 to 273.9 ps); an estimate, since the top was balanced to r27's partition views
+   * - r28e
+     - slough_eq
+     - db3cd82 (ECO stage on r27's routed top)
+     - ECO stage, stage reports, top sign-off in a development checkout
+     - +7.7
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - slew repair 4 buffers (r27: 532); sign-off's timing, layout and simulation checks pass, FAIL on a stale pending row, older partition sign-off and the record's excepted endpoints; worst clock pin 72.6 ps (the base's route)
+   * - r28r
+     - slough_eq
+     - db3cd82 (route stage on r27's global route)
+     - detailed route and one rerouting round, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - column net on M7 in its gap; clock_branch_3_head_net and clock_branch_4_fork_net still bent after rerouting (70.5 and 61.7 um off M6-M7)
+   * - r28r-2
+     - slough_eq
+     - 2bae645 (global and detailed route on r27's clock tree database)
+     - routed base and final report
+     - +9.0
+     - 0
+     - -12.9 (FF, before the ECO stage)
+     - 0
+     - 0
+     - no net above the leaf level bent; trunk share 97.9%, worst clock pin 58.4 ps at SS
+   * - r28
+     - both
+     - db3cd82 (clone; two record figures of f855c25 copied in)
+     - release build: partition sign-off, top to its route stage, stopped by hand
+     - +3.0 (partition)
+     - 0
+     - +1.4 (partition)
+     - 0
+     - -
+     - SIGNOFF PASS eq_part (29); top route equal to r28r; stopped in favour of r28t
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
