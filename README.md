@@ -22,58 +22,41 @@ routed base run's, before the ECO stage).*
 **Status: release 1.3 is commit 01c49a0, built in run r26. It is not
 signed off: the top misses setup at SS in func by 15.2 ps at one endpoint,
 and three own checks fail.** The build's `make signoff` ended `SIGNOFF
-PASS eq_part: 29 passed` and `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`. The
-levels check and three slack items failed only on rows of
-signoff/pending that run r25 had left and that no longer fail. The top's
-only timing miss is the synchronous reset of one stream output register
-at the east end of the south strip (`core_rst_n` to
-`u_stream_io/out_data[60]`); the shift setup, FF hold and engine misses of
-run r25 are closed. 8 of 27 own checks fail: the top's clock check at
-every corner and mode (clock pin slew 66.1 ps at `clock_column_2/A`
-against 60 ps; its trunk-layer share passes at 95.4%), the flat timing at
-SS in func (the same reset path) and the hierarchy skew. Each miss stands
-in signoff/pending with its figure and cause. Release 1.3 repairs six
-faults (seven cases) of the RTL of both levels that directed tests at the
-top ports found (section below), and counts every clock net that drives
-no register or SRAM clock pin as above the leaf level.
+PASS eq_part: 29 passed` and `SIGNOFF FAIL slough_eq (not signed off): 27
+passed; failed: slack, levels; open: record`. Each miss stands in
+signoff/pending with its figure and cause. Release 1.3 repairs six faults
+(seven cases) of the RTL of both levels that directed tests at the top
+ports found (section below), and counts every clock net that drives no
+register or SRAM clock pin as above the leaf level.
 
-Run r27 (commits b32f374 to f742097, runs/r27_release.rst) built the
-output registers' own reset stage and the move of lifted clock runs into
-the gaps between M7 straps: `SIGNOFF PASS eq_part: 29 passed` with the
-same figures, and the top stopped at its ECO stage with 96 routing
-violations, so release 1.3 stays run r26's build.
+Main now holds a fix for every miss of r26, each shown on a preview build
+but not yet in one release build:
 
-Points that are plainly short of what the release set out to do:
+* **Top setup.** The output registers take their reset from a register of
+  their own (commit 17f8637). The ECO stage's slew repair, which hung 502
+  buffers on r27's routed top and left 96 routing violations, now repairs
+  nets with a routed wire to 10% under the limit (commit db3cd82). On r27's
+  top it added 4 buffers, routed clean, and left setup +7.7 ps at SS and
+  hold +4.5 ps at FF; the top's sign-off of that database passed every
+  timing, layout and simulation check (run r28e, runs/r28_release.rst).
+* **Clock pin slew and trunk share at the top.** Clock runs that the global
+  router put under M6 or M7 strap pairs move into the gaps, and a net above
+  the leaf level that the detailed router bends is routed again (commits
+  db3cd82 and 2bae645). r27's clock tree database then routed with a worst
+  clock pin of 58.4 ps at SS and a share of 97.9% (run r28r-2; r26: 66.1 ps
+  and 95.4%).
+* **Partition insertion inside the top.** The tree builder's delay chains
+  each overshot by about a buffer; the partition now cuts them back
+  (commit 1e906b9). The partition signs off with setup +6.3 ps and hold
+  +5.2 ps (run r28p-1), and timed flat inside r27's top its insertion reads
+  252.2 to 253.1 ps against 270 ps (run r28p-2, an estimate, since that top
+  was balanced to the earlier partition).
 
-* **The top misses setup by 15.2 ps at SS in func** at one endpoint: the
-  reset of `u_stream_io/out_data[60]` crosses the die from the reset
-  register in the west column through 25 buffers, six of which the ECO
-  stage's slew repair added. Since commit 17f8637 the output registers
-  take their reset from a register of their own beside them
-  (specification, sections 3.2 and 8); run r27's routed base read +7.8 ps
-  at SS in func with that path gone from the worst endpoints, but r27 did
-  not reach sign-off.
-* **Run r27 stopped at the top's ECO stage**: its detailed router left 96
-  violations on M1 to M3, at new cells in the west column and at the strip
-  trunk buffers' pins, after a run from the state before its edits and
-  after a run from every wire destroyed (runs/r27_release.rst). They come
-  from the legalized placement of the ECO stage's cells; the stage now
-  writes the database it leaves with violations (commit 0b0519d), which
-  r27 ended before.
-* **Clock pin slew at the top is 66.1 ps against 60 ps** (own check
-  `clock_check_slough_eq`, r26). The global-route stage now moves a lifted
-  clock run that lies under an M7 strap pair into the nearest gap (commit
-  17f8637), but in r27's routed base the detailed router still left
-  `clock_column_1_net` on M5 and laid `clock_branch_3_head_net` 71.6 um on
-  M4 under its M6 guide: 72.6 ps at `clock_branch_3_north_1/A` and a
-  trunk-layer share of 94.4%, under the 95%.
-* **The partitions' clock insertion inside the top is 273.2 to 274.3 ps
-  worst against the 270 ps budget** (own check `hier_skew`; release 1.2 read
-  259.2 ps). The latest sinks are the register files' read clocks.
-* **No build is one `make signoff` of one commit.** Run r26's clone was
-  made at commit 211b7eb, and 01c49a0 was pulled before any stage of the
-  top began; run r27's clone was made at b32f374, and f8c248f and f742097
-  (the ECO stage's routing retries) were pulled before its ECO stage.
+Run r28, a release build of db3cd82, signed off its partition and was
+stopped at the top's route stage, once r28r had shown that db3cd82 alone
+leaves two clock nets bent. No release build has yet carried commits
+1e906b9 and 2bae645 from a clean checkout, so the design is not signed off,
+and no build is one `make signoff` of one commit.
 
 ## Release 1.3
 
@@ -114,13 +97,13 @@ Commit c2f145c tidies the comment of
 `flow/slough_eq/eco_hold_trim.tcl` and writes one of its procedures
 shorter, with the same result; it was not rebuilt. Later commits: 17f8637
 (the output registers' own reset stage, its reset tree, and the move of
-lifted clock runs into the gaps between M7 straps), f8c248f, f742097 and
-0b0519d (the ECO stage's routing retries and its database on failure),
-built in run r27 except 0b0519d, with no top sign-off; the run from every
-wire destroyed that f742097 added is taken out again, since it ended on
-the same 96 violations; 8e83b1d names the
-earlier leaf rule at the trunk-layer shares of releases 1.0 to 1.2 (documents
-only).
+lifted clock runs into the gaps between M7 straps) and the ECO stage's
+routing retries, built in run r27 with no top sign-off; db3cd82 (ECO slew
+margins, bent clock nets routed again), built in run r28 to the top's
+route stage; 1e906b9 (the partition's delay chains) and 2bae645 (runs
+under strap pairs), shown on preview builds only (runs r28p-1, r28p-2,
+r28r-2); 8e83b1d names the earlier leaf rule at the trunk-layer shares of
+releases 1.0 to 1.2 (documents only).
 
 Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
 these changes and missed setup and hold at the top (-20.9 ps func and
@@ -192,9 +175,9 @@ signoff/pending is a fault of the sign-off command.
 The table gives each target of the specification against the latest
 measurement of a build whose sign-off ran to the end, with the commit and
 run that produced it. Run r26 is the latest release build of release 1.3
-(runs/r26_release.rst); run r27 (runs/r27_release.rst) stopped at the
-top's ECO stage, and its routed base's figures are named where they
-differ. Release 1.2's figures are in runs/r24_release.rst, release 1.1's
+(runs/r26_release.rst). Preview builds of the later commits (runs r28e,
+r28r-2 and r28p-2, runs/r28_release.rst and runs/r28p_part_delay_chains.rst)
+are named where they differ; none of them is a release build. Release 1.2's figures are in runs/r24_release.rst, release 1.1's
 in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
@@ -206,17 +189,17 @@ in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 | Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | 01c49a0, r26 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 01c49a0, r26 sign-off | met, survivors listed in tb/README.rst |
 | eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` (also in both makes of r27, same figures) | 01c49a0, r26 | met |
-| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`; r27's top stopped at its ECO stage (96 routing violations) | 01c49a0, r26 | missed |
+| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`; r28e (r27's top after db3cd82's ECO stage, development checkout) passed every timing, layout and simulation check and failed only on that checkout's stale pending row, older partition sign-off and one excepted endpoint since recorded | 01c49a0, r26 | missed |
 | Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 01c49a0, r26 | met |
-| Setup and hold, top, every mode and corner | met | setup -15.2 ps (func, the reset path to `out_data[60]`) and +47.9 ps (shift) at SS, hold +5.0 ps (func) and +1.1 ps (shift) at FF (sign-off); r27's routed base, before its ECO stage, +7.8 ps at SS in func | 01c49a0, r26 | missed |
-| Flat timing across the hierarchy, every mode and corner | met | SS setup -15.5 ps (func, the same reset path); every other corner and mode passes | 01c49a0, r26 own check | missed |
+| Setup and hold, top, every mode and corner | met | setup -15.2 ps (func, the reset path to `out_data[60]`) and +47.9 ps (shift) at SS, hold +5.0 ps (func) and +1.1 ps (shift) at FF (sign-off); r28e: setup +7.7 ps (func) at SS, hold +4.5 ps (func) at FF | 01c49a0, r26 | missed |
+| Flat timing across the hierarchy, every mode and corner | met | SS setup -15.5 ps (func, the same reset path); every other corner and mode passes; r28p-2 passes SS in func at +7.7 ps (other corners not run) | 01c49a0, r26 own check | missed |
 | Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 01c49a0, r26 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 66.1 ps (`clock_column_2/A`), both at SS (own check); r27's routed base 72.6 ps (`clock_branch_3_north_1/A`) | 01c49a0, r26 | partition met, top missed |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 66.1 ps (`clock_column_2/A`), both at SS (own check); r28r-2's routed base 58.4 ps at SS (stage report, before an ECO stage) | 01c49a0, r26 | partition met, top missed |
 | Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 01c49a0, r26 | met (estimate: SRAM power from typical views) |
 | Skew through the hierarchy | at most 100 ps | 42.8 ps worst pair at SS (own check, extracted) | 01c49a0, r26 | met |
 | Port registers within 50 ps of their mean | sign-off clocks | 43.3 ps (clk_core) | 01c49a0, r26 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 324.1 to 329.9 ps to the pins, 240.0 to 241.1 ps mean and 273.2 to 274.3 ps worst inside | 01c49a0, r26 own check | missed inside (4.3 ps) |
-| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 95.4% on M6 and M7 (112 nets), both under the leaf-level rule of the specification's section 6; r27's routed base 94.4% (115 nets) | 01c49a0, r26 own check | met in r26; top missed in r27's routed base |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 324.1 to 329.9 ps to the pins, 240.0 to 241.1 ps mean and 273.2 to 274.3 ps worst inside; r28p-2 252.2 to 253.1 ps worst inside (estimate, top balanced to the earlier partition) | 01c49a0, r26 own check | missed inside (4.3 ps) |
+| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 95.4% on M6 and M7 (112 nets), both under the leaf-level rule of the specification's section 6; r28r-2's routed base 97.9% (115 nets) | 01c49a0, r26 own check | met |
 | SLVT share | at most 35% of cells | eq_part 18.6%, top 16.4% | 01c49a0, r26 own check | met |
 | Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 01c49a0, r26 | within ceiling |
 | Top cells of its own | planned 12,000, ceiling 24,000 | 19,627 synthesized, 25,994 placed | 01c49a0, r26 | within ceiling (sign-off size) |
@@ -228,11 +211,12 @@ in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
-signoff/pending lists every miss of run r25 with its figure and cause: the
-top's four slack items, its trunk-layer share, the hierarchy skew's
-insertion and the flat timing. What stays open without failing a limit is
-listed in the release tables above and in runs/r25_release.rst. No item is
-a fault of the sign-off command.
+signoff/pending lists every miss of run r26 that no later finished build
+has cleared, with its figure and cause and the preview figures of the fix:
+the top's clock check, the hierarchy skew's insertion and the flat timing.
+What stays open without failing a limit is listed in the release tables
+above and in runs/r26_release.rst. No item is a fault of the sign-off
+command.
 
 ## Layout of the repository
 
