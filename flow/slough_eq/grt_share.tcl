@@ -52,7 +52,7 @@ set layers [split $::env(EQ_TRUNK_LAYERS) -]
 # on M5 and M3 under the strap pair west of channel 4's gap, and
 # clock_branch_3_head_net zigzagged between M6 and M4 for 105 um under the
 # M6 strap pair at y = 119.7 um, with 72.6 ps at its load. Such a run
-# moves into the nearest gap between straps (m7_gaps.tcl for M7).
+# moves into the nearest gap between straps (m7_gaps.tcl).
 source [file join [file dirname [info script]] m7_gaps.tcl]
 
 proc via_guides {net from to box} {
@@ -61,34 +61,6 @@ proc via_guides {net from to box} {
         odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
             [odb::new_Rect {*}$box] 0
     }
-}
-
-# Gaps between the M6 straps, as {bottom top}, like m7_strap_gaps.
-proc m6_strap_gaps {min_width} {
-    set straps {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial]} {
-            continue
-        }
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
-                    lappend straps [list [$box yMin] [$box yMax]]
-                }
-            }
-        }
-    }
-    set gaps {}
-    set edge 0
-    foreach strap [lsort -integer -index 0 -unique $straps] {
-        lassign $strap bottom top
-        if {$bottom - $edge > $min_width} {
-            lappend gaps [list $edge $bottom]
-        }
-        set edge [expr {max($edge, $top)}]
-    }
-    lappend gaps [list $edge [[[ord::get_db_block] getDieArea] yMax]]
-    return $gaps
 }
 
 # Spans of the partitions across the band from low to high, on the axis
@@ -303,4 +275,4 @@ if {[llength $gaps] < 100} {
 }
 set grid_y [[$block getGCellGrid] getGridY]
 lift_trunk_runs $::trunk_net_names [lindex $grid_x 0] [lindex $grid_y 0] $cell $layers $gaps \
-    [m6_strap_gaps [expr {round(0.5 * $dbu)}]]
+    [strap_gaps M6 [expr {round(0.5 * $dbu)}]]

@@ -103,7 +103,8 @@ margins, bent clock nets routed again), built in run r28 to the top's
 route stage; 1e906b9 (the partition's delay chains) and 2bae645 (runs
 under strap pairs), shown on preview builds only (runs r28p-1, r28p-2,
 r28r-2); 8e83b1d names the earlier leaf rule at the trunk-layer shares of
-releases 1.0 to 1.2 (documents only).
+releases 1.0 to 1.2 (documents only). The walk of `flow/common/delay_chains.tcl`
+from a clock cell to its output repeats that of `flow/common/clock_split.tcl`.
 
 Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
 these changes and missed setup and hold at the top (-20.9 ps func and
