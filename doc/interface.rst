@@ -407,7 +407,7 @@ The table below gives when each status bit follows the core.
    * - ``OVERRUN``
      - is set within three clk_core cycles and three clk_apb cycles after the ``frame_strobe`` that causes it, unless the report of an earlier ``OVERRUN`` is still in progress
    * - ``PASS_DONE``, with ``PASS_CYCLES`` and ``SKIP_COUNT``
-     - change together, within three clk_apb cycles after the end of the pass
+     - change together, within three clk_apb cycles after the end of the pass, the edge after its last edge
 
 2.3 Indirect access
 -------------------
@@ -517,7 +517,10 @@ configuration returns to zero (updates off). Memory contents (taps, energy
 words, history) are kept. The APB side sees ``STATUS.CORE_RESET``, drops
 ``STATUS.APPLY_PENDING`` (the request is cancelled), ends an indirect access
 with an error, and ends every write to ``APPLY`` or ``IND_CMD`` with an error
-until the core has left reset. The APB registers keep their values.
+until the core has left reset. The APB registers keep their values. A
+core reset drops no event: a ``PASS_DONE`` or ``OVERRUN`` event before the
+core flops are reset is reported within the times of section 2.2, and one
+that waits for the end of an APB reset is reported after it.
 
 The minimum low time of ``rst_core_n`` is 8 cycles of clk_core and 4 cycles of
 clk_apb, whichever is longer.

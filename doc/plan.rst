@@ -1324,6 +1324,20 @@ below lists the changes.
        ``u_stream_io/out_data[60]`` (run r26). The change came after
        release 1.3's commit 01c49a0; run r27 built it, and its top is not
        yet signed off (section 9).
+   * - ``eq_cfg_sync``, ``eq_update``, ``slough_eq``
+     - A core reset no longer clears the core side's ``PASS_DONE`` and
+       ``OVERRUN`` requests or their waiting events: a request stays up
+       until the APB side acknowledges it, an APB reset drops it, and only
+       both resets together, as at power-up, clear them. The ``PASS_DONE``
+       request rises at the pass's last edge, from the new ``pass_last`` of
+       ``eq_update``, one edge ahead of ``pass_done``.
+     - A core reset that fell within about two clk_apb cycles after an
+       ``OVERRUN`` strobe or the end of a pass cleared the request before the
+       APB side had sampled it, so the report was lost, against interface
+       sections 2.2 and 4.1. With the request raised one edge after the
+       pass's end, ``PASS_DONE`` came up to one clk_core cycle later than
+       the three clk_apb cycles of section 2.2. The ``event_*`` checks of
+       ``test=resets`` fail on the earlier RTL.
 
 The latency (16 cycles), the throughput (4 samples a cycle) and the length
 of a regular pass with the stream idle (section 2.9) are unchanged.

@@ -53,6 +53,7 @@ module eq_cfg_sync (
   input  logic              ind_finish,
   input  logic [63:0]       ind_rdata,
   input  logic              pass_busy,
+  input  logic              pass_last,
   input  logic              pass_done,
   input  logic [15:0]       pass_cycles,
   input  logic [10:0]       skip_count,
@@ -312,7 +313,9 @@ module eq_cfg_sync (
   // Core side: pass done and overrun events
   // =========================================================================
 
-  // The pass figures have no reset for the same reason as the result.
+  // The pass figures have no reset for the same reason as the result. They
+  // are taken one edge after done_req rises, and the APB side, whose
+  // synchronizer takes two clk_apb edges, reads them at a later edge.
   always_ff @(posedge clk_core) begin
     if (pass_done) begin
       pass_cycles_apb <= pass_cycles;
@@ -322,24 +325,29 @@ module eq_cfg_sync (
 
   // An event waits while the APB side is in reset and is then delivered. A
   // request that the APB reset catches is dropped, since its flag is cleared
-  // by that reset anyway.
+  // by that reset anyway. A core reset clears neither the request nor the
+  // waiting event: an event raised before the core reset takes effect is
+  // held until the APB side has taken it (interface specification, sections
+  // 2.2 and 4.1). The core logic that raises events is in reset meanwhile,
+  // so no new event arrives. Only both resets together, as at power-up,
+  // clear them.
   logic done_wait;
   logic done_raise;
   logic overrun_wait;
   logic overrun_raise;
 
-  assign done_raise    = (done_wait || pass_done) && !done_req && !done_ack_core && apb_alive_core;
+  assign done_raise    = (done_wait || pass_last) && !done_req && !done_ack_core && apb_alive_core;
   assign overrun_raise = (overrun_wait || overrun) && !overrun_req && !overrun_ack_core && apb_alive_core;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && !apb_alive_core) begin
       done_req     <= 1'b0;
       done_wait    <= 1'b0;
       overrun_req  <= 1'b0;
       overrun_wait <= 1'b0;
     end else begin
       done_req     <= done_raise || (done_req && !done_ack_core && apb_alive_core);
-      done_wait    <= (done_wait || pass_done) && !done_raise;
+      done_wait    <= (done_wait || pass_last) && !done_raise;
       overrun_req  <= overrun_raise || (overrun_req && !overrun_ack_core && apb_alive_core);
       overrun_wait <= (overrun_wait || overrun) && !overrun_raise;
     end

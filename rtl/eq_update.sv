@@ -41,6 +41,7 @@ module eq_update
 
   // Pass status
   output logic              pass_busy,
+  output logic              pass_last,
   output logic              pass_done,
   output logic [15:0]       pass_cycles,
   output logic [10:0]       skip_count,
@@ -828,5 +829,9 @@ module eq_update
   assign loads_done = !pass_load || load_index[10];
   assign pass_end   = pass_busy && reads_done && loads_done && !zone_full
                    && target_state == TGT_IDLE && &credit;
+
+  // High in the cycle up to the pass's last edge, one edge ahead of
+  // pass_done, so that the PASS_DONE report starts at that edge
+  assign pass_last  = pass_end;
 
 endmodule

@@ -134,6 +134,7 @@ module slough_eq
   logic              ind_finish;
   logic [63:0]       ind_rdata;
   logic              pass_busy;
+  logic              pass_last;
   logic              pass_done;
   logic [15:0]       pass_cycles;
   logic [10:0]       skip_count;
@@ -229,6 +230,7 @@ module slough_eq
     .ind_finish      (ind_finish),
     .ind_rdata       (ind_rdata),
     .pass_busy       (pass_busy),
+    .pass_last       (pass_last),
     .pass_done       (pass_done),
     .pass_cycles     (pass_cycles),
     .skip_count      (skip_count),
@@ -324,6 +326,7 @@ module slough_eq
     .ind_finish   (ind_finish),
     .ind_rdata    (ind_rdata),
     .pass_busy    (pass_busy),
+    .pass_last    (pass_last),
     .pass_done    (pass_done),
     .pass_cycles  (pass_cycles),
     .skip_count   (skip_count),
