@@ -165,3 +165,13 @@ r28p-2. A release of the later commits needs the partition and the top
 from their clock tree stages, which did not fit in the time left. The
 cores went to r28t below. No top sign-off, own checks or hand-off ran in
 r28. Release 1.3 stays run r26's build.
+
+r28t: top from its clock tree stage on the rebuilt partition
+============================================================
+
+Run r28t was a development checkout of commit 8f79116 with r28e's top
+database and r28p-1's partition, building the top again from its clock
+tree stage on 8 cores. Its clock tree stage read the partitions' insertion
+at SS as 255.8 ps from r28p-1's views. The run was at the top's global
+route stage when the machine's jobs were stopped, and it left no routed
+database and no figure beyond that one.

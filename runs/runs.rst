@@ -374,6 +374,16 @@ level. No run before r25 was measured under that rule.
      - 0
      - -
      - SIGNOFF PASS eq_part (29); top route equal to r28r; stopped in favour of r28t
+   * - r28t
+     - slough_eq
+     - 8f79116 (development checkout; r28p-1's partition, top from its clock tree stage)
+     - top from CTS, ended at global route when the machine's jobs were stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition insertion read by the tree stage 255.8 ps at SS; no routed database
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
