@@ -51,22 +51,11 @@ source [file join [file dirname [info script]] m7_gaps.tcl]
 # under a strap pair holds no M7 track, so a leg that leaves a pin there
 # overflows, and the overflow rounds then reroute it below M6, outside the
 # clock layers (run r13: 1,028 of 4,538 um of M7 guide). Every buffer of
-# the clock therefore stands centred in the nearest gap.
+# the clock therefore stands centred in the nearest gap whose rows reach
+# it (gap_place).
 set ::m7_gaps [m7_strap_gaps [um 0.5]]
 if {[llength $::m7_gaps] < 100} {
     utl::error FLW 1131 "clock_branches: [llength $::m7_gaps] gaps between M7 straps"
-}
-
-proc gap_left {x width} {
-    set best ""
-    foreach gap $::m7_gaps {
-        lassign $gap left right
-        set centre [expr {($left + $right) / 2}]
-        if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
-            set best $centre
-        }
-    }
-    return [expr {$best - $width / 2}]
 }
 
 # A place on a row and its site grid, in the row's orientation, at or
@@ -91,6 +80,41 @@ proc row_place {inst x y} {
     $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site) * $site}] $origin_y
 }
 
+# A place for inst centred in the M7 gap nearest x whose rows reach it
+# within 3 um of y. Next to a partition or a region edge the rows of the
+# nearest gap may stop short of the cell, and the row next above y that
+# fits could then lie far away (run r29: a column tap 95 um from its
+# registers). No gap within 10 of x with such a row is an error.
+proc gap_place {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set tolerance [um 3]
+    set centres {}
+    foreach gap $::m7_gaps {
+        lassign $gap left right
+        set centre [expr {($left + $right) / 2}]
+        lappend centres [list [expr {abs($centre - $x)}] $centre]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $centres] 0 9] {
+        set left [expr {[lindex $entry 1] - $width / 2}]
+        set best ""
+        foreach row [[ord::get_db_block] getRows] {
+            set box [$row getBBox]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                continue
+            }
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$distance <= $tolerance && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance [$box yMin]]
+            }
+        }
+        if {$best ne ""} {
+            row_place $inst $left [lindex $best 1]
+            return
+        }
+    }
+    utl::error FLW 1134 "clock_branches: no row within 3 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) in the 10 nearest gaps for [$inst getName]"
+}
+
 # One buffer at (x, y) driven by net, or left open for NULL, returning the
 # net that it drives.
 proc branch_stage {name master net x y} {
@@ -102,7 +126,7 @@ proc branch_stage {name master net x y} {
         [$inst findITerm A] connect $net
     }
     [$inst findITerm Y] connect $out
-    row_place $inst [gap_left [um $x] [$master getWidth]] [um $y]
+    gap_place $inst [um $x] [um $y]
     $inst setPlacementStatus PLACED
     lappend ::branch_cells $inst
     return $out
@@ -250,7 +274,7 @@ proc hang_gate {gate limit fanout master} {
         hang_tree [string map {/ _ [ _ ] _} [$gate getName]] $net $loads $limit $fanout $master
     }
     lassign [centroid [net_loads $net]] x y
-    row_place $gate [gap_left [um $x] [[$gate getMaster] getWidth]] [um $y]
+    gap_place $gate [um $x] [um $y]
     $gate setPlacementStatus PLACED
     return [llength $loads]
 }
