@@ -384,6 +384,16 @@ level. No run before r25 was measured under that rule.
      - -
      - -
      - partition insertion read by the tree stage 255.8 ps at SS; no routed database
+   * - r29
+     - both
+     - 9bb0441 (clone, empty ``build/``, nothing pulled)
+     - release 1.3: ``make signoff`` and ``make handoff`` with the core-reset event repair and every fix since r26
+     - +6.3, +12.1 (func; shift +97.6)
+     - 0, 0
+     - +5.2, +2.2 (shift at FF)
+     - 0
+     - 0
+     - SIGNOFF PASS eq_part (29); top SIGNOFF FAIL on clocks and electrical alone: 38 clock pins of one column tap at 196.0 ps (tap placed 95 um from its registers); flat timing and hierarchy skew pass (252.3 to 252.9 ps), trunk share 97.7%; hand-off written
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's
