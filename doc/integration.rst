@@ -13,12 +13,15 @@ register map in section 2. The hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode) are written by ``make
 handoff`` from the routed databases.
 
-The figures are those of release 1.2, commit 0c43a4b, signed off at both
-levels in run r24, the latest signed-off release. Only the pins of section
-2 and the scan chains of section 8 are read from an earlier run, r07.
-Release 1.3 (commit 05e664d, run r25) repairs the RTL of both levels and
-keeps the ports, pins, registers and timing budgets of release 1.2, but it
-is not signed off (section 10), so it is not yet for integration.
+The release for integration is release 1.3, commit e4624f9, built from a
+clean checkout by one ``make signoff`` and signed off at both levels in run
+r30, whose ``make handoff`` wrote the views. It repairs the RTL of both
+levels and keeps the ports, pins, registers and timing budgets of release
+1.2. The insertion (section 3.1), power and static drop (section 7) are
+run r30's. The port budgets of section 4 and the operation figures of
+section 5 are the specification's, unchanged since release 1.2, and the
+pins of section 2 and the scan chains of section 8 are read from an
+earlier run, r07.
 
 1. Placement
 ============
@@ -133,10 +136,27 @@ The clock tree paths of the hand-off Liberty give the earliest and latest sink
 of each clock without derates, so they bound this figure but do not replace
 it.
 
-The insertion of release 1.2 has not yet been read in this way from the
-routed database of run r24, so this section gives no figure for it (section
-10). In run r24's sign-off, the clk_core port registers lie at most 35.9 ps
-from their mean.
+The hand-off of release 1.3 (run r30) reads it from the routed database as
+follows, in ps, in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 556.0
+     - 440.3
+     - 385.3
+   * - clk_apb
+     - 120.9
+     - 92.0
+     - 78.3
+
+In run r30's sign-off, the clk_core port registers lie at most 29.5 ps from
+their mean at SS.
 
 4. Port timing
 ==============
@@ -275,7 +295,7 @@ rail.
 The chip's grid must connect to every strap of both rails. The current per
 rail follows from the sign-off power at TT (0.7 V), which rests on the
 bench workload's activity and the specification's SRAM figures, so it is an
-estimate. The table below gives it for run r24. The top's sign-off counts
+estimate. The table below gives it for run r30. The top's sign-off counts
 each partition at its own sign-off figure, so the top's own logic is the
 whole block less eight partitions.
 
@@ -286,13 +306,13 @@ whole block less eight partitions.
      - Power
      - Current per rail
    * - Whole block
-     - 420.18 mW
+     - 420.13 mW
      - 600 mA, 7.3 mA per strap
    * - Each partition
-     - 51.95 mW
+     - 51.92 mW
      - 74 mA
    * - Top's own logic
-     - 4.58 mW
+     - 4.80 mW
      - 7 mA
 
 7.1 Static drop
@@ -315,15 +335,15 @@ shares.
    * - Top, M9 pins to the partition pins and the top's cells
      - 1.5%
      - 10.5 mV
-     - 0.96%, worst rail (r24)
+     - 0.96%, worst rail (r30)
    * - Partition, its M6 pins to its cells
      - 1.5%
      - 10.5 mV
-     - 0.64%, worst rail (r24)
+     - 0.64%, worst rail (r30)
    * - Block, M9 pins to a partition's cells
      - 3%
      - 21 mV
-     - 1.60% (r24, the sum of both levels)
+     - 1.60% (r30, the sum of both levels)
 
 8. Test
 =======
@@ -382,28 +402,10 @@ must meet the following conditions.
 10. Open items
 ==============
 
-Release 1.3 (commit 01c49a0, run r26) is not signed off. The top misses
-setup at SS in func by 15.2 ps at one endpoint, the synchronous reset of
-the stream output register ``out_data[60]``, and its clock pin slew
-reaches 66.1 ps against 60 ps at ``clock_column_2/A``. A partition's
-insertion inside the top reaches 274.3 ps against the 270 ps budget. The
-top's clock wire above the leaf level lies 95.4% on M6 and M7 under the
-specification's section 6 rule. The partition is signed off in the same
-build (51.98 mW, 0.64% of static drop).
-Its hand-off measures the insertion to the port registers at 578.9, 461.5
-and 405.0 ps for clk_core and 124.1, 94.5 and 80.4 ps for clk_apb at SS,
-TT and FF (run r26).
-Run r27 built a later commit, in which the stream output registers take
-their reset from a register of their own beside them, at the same edges;
-its partition signed off with the same figures, and its top stopped at the
-ECO stage with routing violations, so it has no sign-off and no hand-off.
+Release 1.3 (commit e4624f9, run r30) is signed off at both levels, and
+every own check passes. The items below stay open.
 
-The items below are open in release 1.2 (commit 0c43a4b, run r24).
-
-- The insertion of section 3.1, from each clock pin to the mean of its port registers, is not yet read from the routed database of run r24.
 - Constraints for the capture cycle (``test_mode`` at 1, ``scan_en`` at 0), which neither mode times.
 - The chip's own share of the static drop ahead of the M9 pins.
-- The top holds 2,571 hold delay cells, 10 over the target of release 1.1's 2,561, and its hold passes use the slow corner's derates.
-- Run r24 built the release in six makes at successive commits from 3422540 to 0c43a4b, each keeping the stages whose inputs' content was unchanged, so no single ``make signoff`` of commit 0c43a4b started from an empty build folder. Every database was built by the code of 0c43a4b.
-- The top's clock wire above the leaf level is 95.3% on M6 and M7 under the earlier leaf rule (every load a clock buffer), and was not measured under the rule of the specification's section 6. The south leg of channel 4's fork still lies on M5, and nets of the west column's tree on M4 and M5.
-- Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, and the two slew loops of ``flow/slough_eq/eco_slew.tcl``.
+- The top's hold passes use the slow corner's derates.
+- Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, the two slew loops of ``flow/slough_eq/eco_slew.tcl``, and the clock-net walks of ``flow/common/delay_chains.tcl`` and ``flow/common/clock_split.tcl``.

@@ -882,7 +882,12 @@ centre, the legs overflowed M7 by 2,288 with the rounds off, and the
 rounds put 1,100 um of clock wire on M5 (run r13). Every clock buffer
 therefore stands centred in the nearest gap between straps (1.5 um, about
 20 M7 tracks), the stages at one height in successive rows. The stages are
-fixed before legalizing, so that the logic moves around them.
+fixed before legalizing, so that the logic moves around them. A tap or a
+clock gate takes, of the ten gaps nearest its group's centre, the nearest
+with a row within 3 um of that centre on which it fits; next to a
+partition or a region edge the rows of the nearest gap can stop short of
+it (run r29: a column tap 95 um from its registers, 196 ps at their clock
+pins).
 
 The centres of channels 1 and 4 lie under a strap pair, and all seven
 legs of channel 4 take the gap west of it; in release 1.1 the fork's south
@@ -1256,8 +1261,8 @@ test, and is listed here with it.
 
 Release 1.3 changes the RTL of both levels to repair seven faults that
 directed tests at the top ports found. Each fault has a test in the bench
-that fails on release 1.2's RTL (tb/README.rst names them). The table
-below lists the changes.
+that fails on the RTL before its repair (tb/README.rst names them). The
+table below lists the changes.
 
 .. list-table::
    :header-rows: 1
@@ -1321,9 +1326,7 @@ below lists the changes.
        edges as before.
      - Their reset came from ``core_rst_n`` in the west column, across the
        die through 25 buffers, and missed setup at SS in func by 15.2 ps at
-       ``u_stream_io/out_data[60]`` (run r26). The change came after
-       release 1.3's commit 01c49a0; run r27 built it, and its top is not
-       yet signed off (section 9).
+       ``u_stream_io/out_data[60]`` (run r26).
    * - ``eq_cfg_sync``, ``eq_update``, ``slough_eq``
      - A core reset no longer clears the core side's ``PASS_DONE`` and
        ``OVERRUN`` requests or their waiting events: a request stays up
@@ -1331,9 +1334,9 @@ below lists the changes.
        both resets together, as at power-up, clear them. The ``PASS_DONE``
        request rises at the pass's last edge, from the new ``pass_last`` of
        ``eq_update``, one edge ahead of ``pass_done``.
-     - A core reset that fell within about two clk_apb cycles after an
-       ``OVERRUN`` strobe or the end of a pass cleared the request before the
-       APB side had sampled it, so the report was lost, against interface
+     - A core reset that fell less than one clk_apb cycle after an
+       ``OVERRUN`` strobe or the end of a pass could clear the request before
+       the APB side had sampled it, so the report was lost, against interface
        sections 2.2 and 4.1. With the request raised one edge after the
        pass's end, ``PASS_DONE`` came up to one clk_core cycle later than
        the three clk_apb cycles of section 2.2. The ``event_*`` checks of
@@ -1345,30 +1348,23 @@ of a regular pass with the stream idle (section 2.9) are unchanged.
 9. Releases
 ===========
 
-Release 1.3 is commit 01c49a0, built in run r26 on a fresh clone of commit
-211b7eb with an empty build folder. Commit 01c49a0, which changes only the
-ECO stage's link hold cells and this specification, was pulled while the
-partition routed and before any stage of the top began, so it is not one
-``make signoff`` of one commit. Release 1.3 repairs the RTL of both levels
-(section 8) and counts every clock net that drives no register or SRAM
-clock pin as above the leaf level (section 6). It is not signed off. The
-partition passes. The top misses setup at SS in func by 15.2 ps at one
-endpoint, the synchronous reset of ``u_stream_io/out_data[60]``, whose path
-crosses the die from the reset register in the west column. Its clock
-wire above the leaf level lies 95.4% on the trunk layers, but the clock
-pin slew at ``clock_column_2/A`` reaches 66.1 ps against 60 ps, and the
-partitions' insertion inside the top is 274.3 ps against 270 ps. Run r25
-(commit 05e664d) built release 1.3 before the engine's enable change and
-the ECO stage's hold cell swaps, and missed setup at SS by 20.9 ps in func
-and 97.7 ps in shift, and hold at FF by 0.9 ps. The table gives the
-sign-off results of release 1.3 (run r26) at the specified corners and
+Release 1.3 is commit e4624f9, built in run r30 by one ``make signoff``
+from a fresh clone with an empty build folder, with no commit pulled
+during the run, and handed off by ``make handoff`` on the same build. Both
+levels are signed off and every own check passes. Release 1.3 repairs the
+RTL of both levels (section 8), counts every clock net that drives no
+register or SRAM clock pin as above the leaf level (section 6), cuts back
+the partition's clock tree delay chains, moves global-route runs of the
+top's clock nets out from under strap pairs, routes bent clock nets above
+the leaf level again, repairs slew in the ECO stage on extracted nets, and
+places each clock tap in the nearest M7 gap whose rows reach it (section
+6.1). The earlier builds of release 1.3 did not sign off the top: run r26
+(commit 01c49a0) missed setup at SS by 15.2 ps, the clock pin slew (66.1
+ps) and the insertion inside the top (274.3 ps); runs r27 and r28 stopped
+at the top's ECO and route stages; run r29 (commit 9bb0441) failed on the
+38 clock pins of one misplaced column tap alone. The table gives the
+sign-off results of release 1.3 (run r30) at the specified corners and
 modes.
-
-Run r27 built the RTL change to the output registers' reset (section 8) and
-the move of lifted clock runs into the gaps between M7 straps (section 6.1)
-from a fresh clone of commit b32f374; its partition signed off with the same
-figures, and the top's ECO stage stopped with 96 routing violations (section
-6.1), so it has no sign-off of the top and does not replace run r26's build.
 
 .. list-table::
    :header-rows: 1
@@ -1378,25 +1374,34 @@ figures, and the top's ECO stage stopped with 96 routing violations (section
      - slough_eq, release 1.3
    * - Sign-off verdict
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL on slack (setup at SS in func) and levels, record open, 27 checks passed; levels and three slack items failed on rows of signoff/pending left from run r25 alone
+     - SIGNOFF PASS, 30 checks
    * - Worst setup slack
-     - +3.0 ps (func, SS)
-     - -15.2 ps (func, SS)
+     - +6.3 ps (func, SS)
+     - +8.6 ps (func, SS), +73.7 ps (shift, SS)
    * - Worst hold slack
-     - +1.4 ps (FF)
-     - +5.0 ps (func, FF), +1.1 ps (shift, FF)
+     - +5.2 ps (FF)
+     - +6.1 ps (func, FF), +10.1 ps (shift, FF)
+   * - Flat timing across the hierarchy (own check)
+     - -
+     - setup +6.8 ps (func, SS), hold +5.2 ps (shift, FF)
+   * - Worst clock pin slew (own check)
+     - 60.0 ps (SS)
+     - 57.3 ps (SS)
+   * - Partitions' insertion inside the top, worst register (own check)
+     - -
+     - 252.3 to 252.9 ps against 270 ps
    * - Static IR drop, worst rail
      - 0.64%
      - 0.96%
    * - Clock wire above the leaf level on the trunk layers (section 6 rule)
-     - 95.9% (58 nets)
-     - 95.4% (112 nets)
+     - 95.5% (55 nets)
+     - 97.6% (119 nets)
    * - Placed standard cells
-     - 40,078
-     - 25,994
+     - 39,794
+     - 25,602
    * - Power at the workload (estimate)
-     - 51.98 mW
-     - 420.7 mW with eight partitions
+     - 51.92 mW
+     - 420.1 mW with eight partitions
 
 Release 1.2's results follow.
 

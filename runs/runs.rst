@@ -394,6 +394,26 @@ level. No run before r25 was measured under that rule.
      - 0
      - 0
      - SIGNOFF PASS eq_part (29); top SIGNOFF FAIL on clocks and electrical alone: 38 clock pins of one column tap at 196.0 ps (tap placed 95 um from its registers); flat timing and hierarchy skew pass (252.3 to 252.9 ps), trunk share 97.7%; hand-off written
+   * - r29c
+     - slough_eq
+     - e4624f9 (development checkout; clock tree stage on r29's placed top)
+     - clock tree stage and its report
+     - +3.3
+     - 0
+     - +32.6
+     - -
+     - -
+     - ``clock_tap_column_5`` 2.4 um from its group's centre (r29: 101.5 um); stage report 2 clock pins over 60 ps (60.6 ps, estimate) against 40
+   * - r30
+     - both
+     - e4624f9 (clone, empty ``build/``, nothing pulled)
+     - release 1.3: ``make signoff`` and ``make handoff``
+     - +6.3, +8.6 (func; shift +73.7)
+     - 0, 0
+     - +5.2, +6.1 (func at FF; shift +10.1)
+     - 0
+     - 0
+     - SIGNOFF PASS eq_part (29) and slough_eq (30); 27 of 27 own checks: top clock pins 57.3 ps, trunk share 97.6%, flat timing +6.8 ps, insertion inside the partitions 252.3 to 252.9 ps; 25,602 top cells, 420.1 mW (estimate); hand-off written
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

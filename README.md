@@ -11,7 +11,7 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (release 1.3, run r26, commit 01c49a0): the eight
+*slough_eq routed (release 1.3, run r30, commit e4624f9): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
@@ -19,51 +19,28 @@ runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
 and the routed partition in runs/eq_part_final.png (the pictures are the
 routed base run's, before the ECO stage).*
 
-**Status: release 1.3 is commit 01c49a0, built in run r26. It is not
-signed off: the top misses setup at SS in func by 15.2 ps at one endpoint,
-and three own checks fail.** The build's `make signoff` ended `SIGNOFF
-PASS eq_part: 29 passed` and `SIGNOFF FAIL slough_eq (not signed off): 27
-passed; failed: slack, levels; open: record`. Each miss stands in
-signoff/pending with its figure and cause. Release 1.3 repairs six faults
-(seven cases) of the RTL of both levels that directed tests at the top
-ports found (section below), and counts every clock net that drives no
+**Status: release 1.3 is commit e4624f9, built in run r30 by one `make
+signoff` from a clean clone with an empty build folder, and signed off at
+both levels: `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS slough_eq: 30
+passed`. All 27
+own checks pass.** `make handoff` ran on the same build. Release 1.3
+repairs seven faults of the RTL of both levels that directed tests at the
+top ports found (section below), and counts every clock net that drives no
 register or SRAM clock pin as above the leaf level.
 
-Main now holds a fix for every miss of r26, each shown on a preview build
-but not yet in one release build:
-
-* **Top setup.** The output registers take their reset from a register of
-  their own (commit 17f8637). The ECO stage's slew repair, which hung 502
-  buffers on r27's routed top and left 96 routing violations, now repairs
-  nets with a routed wire to 10% under the limit (commit db3cd82). On r27's
-  top it added 4 buffers, routed clean, and left setup +7.7 ps at SS and
-  hold +4.5 ps at FF; the top's sign-off of that database passed every
-  timing, layout and simulation check (run r28e, runs/r28_release.rst).
-* **Clock pin slew and trunk share at the top.** Clock runs that the global
-  router put under M6 or M7 strap pairs move into the gaps, and a net above
-  the leaf level that the detailed router bends is routed again (commits
-  db3cd82 and 2bae645). r27's clock tree database then routed with a worst
-  clock pin of 58.4 ps at SS and a share of 97.9% (run r28r-2; r26: 66.1 ps
-  and 95.4%).
-* **Partition insertion inside the top.** The tree builder's delay chains
-  each overshot by about a buffer; the partition now cuts them back
-  (commit 1e906b9). The partition signs off with setup +6.3 ps and hold
-  +5.2 ps (run r28p-1), and timed flat inside r27's top its insertion reads
-  252.2 to 253.1 ps against 270 ps (run r28p-2, an estimate, since that top
-  was balanced to the earlier partition).
-
-Run r28, a release build of db3cd82, signed off its partition and was
-stopped at the top's route stage, once r28r had shown that db3cd82 alone
-leaves two clock nets bent. No release build has yet carried commits
-1e906b9 and 2bae645 from a clean checkout, so the design is not signed off,
-and no build is one `make signoff` of one commit.
+Run r29, the release build of the commit before (9bb0441), signed off its
+partition and failed the top's clocks and electrical checks alone: one
+column clock tap stood 95 um from its 38 registers, whose clock pins read
+196 ps. Commit e4624f9 places each tap in the nearest M7 gap whose rows
+reach it (runs/r29_release.rst). Runs r26 to r28, the earlier builds of
+release 1.3, are recorded in runs/r26_release.rst to runs/r28_release.rst.
 
 ## Release 1.3
 
 Release 1.3 repairs the faults below. Each has a check in the bench that
-fails on release 1.2's RTL and passes on release 1.3's (tb/README.rst),
-and every RTL change is listed with its reason in the specification,
-section 8.
+fails on the RTL before its repair and passes on release 1.3's
+(tb/README.rst), and every RTL change is listed with its reason in the
+specification, section 8.
 
 | Fault | Repair | Bench check |
 |---|---|---|
@@ -73,42 +50,30 @@ section 8.
 | A beat one cycle before the starting frame_strobe was not in the first channel-zone's sums | an engine operation also waits for an accumulation at stage E7 | `update`: `beat_before_strobe` |
 | A term used the old rounding offset with the new ESHIFT | ESHIFT travels with each term | `limits`: `eshift_change` |
 | A load during a line gave period d + 1 the zone of one layout and the fraction of the other | FSTEP is registered at the edge of the zone compares | `depth`: `load_next_period`, `load_after_next_period` |
+| A core reset less than one clk_apb cycle after an OVERRUN strobe or the end of a pass could drop the OVERRUN or PASS_DONE report | the core side keeps a raised request and a waiting event through a core reset until the APB side takes it; the PASS_DONE request rises at the edge that ends the pass | `resets`: `event_overrun`, `event_pass_done` and their `_window` checks |
 
-The engine's wait for a partition's energy command no longer enters the
-enable of the target pipeline (specification, section 8). Latency stays
-16 cycles, throughput 4 samples a cycle and a regular pass with the stream
-idle 24,655 cycles (sign-off bench, run r26). The new energy-credit logic
-leaves one surviving mutant, listed in tb/README.rst with its reason. The
-ECO stage ran its slew, hold-link and strip-trunk passes and its new swap
-of delay cells on shift setup misses (two cells in r26); its timing passes
-stay in the tree, off (`EQ_ECO_TIMING`, off since run r16).
+Release 1.3 also changes, without a fault behind them: the engine's wait
+for a partition's energy command no longer enters the enable of the
+target pipeline (setup at SS), and the stream output registers take their
+reset from a second reset stage of their own (setup of the reset path
+across the die). In the layout, the partition's clock tree delay chains
+are cut back for the insertion inside the top; global-route runs of the
+top's clock nets under M6 or M7 strap pairs move into gaps between straps,
+and a net above the leaf level that the detailed router bends is routed
+again; the ECO stage repairs slew on extracted nets to 10% under the
+limit; and clock taps stand in the nearest M7 gap whose rows reach them.
+Latency stays 16 cycles, throughput 4 samples a cycle and a regular pass
+with the stream idle 24,655 cycles (sign-off bench, run r30).
 
 | Item | State |
 |---|---|
-| Commit and run | 01c49a0, run r26 (runs/r26_release.rst); clone of 211b7eb with an empty `build/`, 01c49a0 pulled before any top stage began |
-| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed` in `make signoff`; setup +3.0 ps at SS, hold +1.4 ps at FF, 51.98 mW (estimate: SRAM power from typical views) |
-| slough_eq sign-off | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record` (levels and three slack items on stale pending rows alone; record open on setup slack and wire length, +2.5%) |
-| Top timing at sign-off | setup -15.2 ps at SS in func (one endpoint, reset path), +47.9 ps at SS in shift; hold +5.0 ps in func and +1.1 ps in shift at FF; 25,994 placed cells, 420.7 mW (estimate), 0.96% static drop |
-| Own checks | 19 of 27 pass; `clock_check_slough_eq` (clock pin slew 66.1 ps; trunk share 95.4%, met) at every corner and mode, `flat_timing` at SS in func and `hier_skew` fail |
-| Hand-off | `make handoff` on the r26 build (`manifest: 131 files, commit 01c49a07b87f`); insertion to the port registers clk_core 578.9, 461.5 and 405.0 ps, clk_apb 124.1, 94.5 and 80.4 ps at SS, TT and FF |
-| Open | the reset path to `out_data[60]` (-15.2 ps); the clock pin slew at `clock_column_2/A` and the channel 2 and 4 fork loads; the partitions' insertion inside the top (274.3 ps against 270); no single clean make of one commit; one surviving mutant in the energy credit's logic; the top's hold passes with the slow corner's derates; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl` |
-
-Commit c2f145c tidies the comment of
-`flow/slough_eq/eco_hold_trim.tcl` and writes one of its procedures
-shorter, with the same result; it was not rebuilt. Later commits: 17f8637
-(the output registers' own reset stage, its reset tree, and the move of
-lifted clock runs into the gaps between M7 straps) and the ECO stage's
-routing retries, built in run r27 with no top sign-off; db3cd82 (ECO slew
-margins, bent clock nets routed again), built in run r28 to the top's
-route stage; 1e906b9 (the partition's delay chains) and 2bae645 (runs
-under strap pairs), shown on preview builds only (runs r28p-1, r28p-2,
-r28r-2); 8e83b1d names the earlier leaf rule at the trunk-layer shares of
-releases 1.0 to 1.2 (documents only). The walk of `flow/common/delay_chains.tcl`
-from a clock cell to its output repeats that of `flow/common/clock_split.tcl`.
-
-Run r25 (commit 05e664d, runs/r25_release.rst) built release 1.3 before
-these changes and missed setup and hold at the top (-20.9 ps func and
--97.7 ps shift at SS, -0.9 ps at FF) and the trunk share (92.9%).
+| Commit and run | e4624f9, run r30 (runs/r30_release.rst): a clone of e4624f9 with an empty `build/`, one `make signoff` and then `make handoff`, no commit pulled during the run |
+| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed`; setup +6.3 ps at SS, hold +5.2 ps at FF, 51.92 mW (estimate: SRAM power from typical views) |
+| slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed` (record within 2% of runs/signoff.csv, unchanged) |
+| Top timing at sign-off | setup +8.6 ps (func) and +73.7 ps (shift) at SS; hold +6.1 ps (func) and +10.1 ps (shift) at FF; 25,602 placed cells, 420.1 mW (estimate), 0.96% static drop |
+| Own checks | 27 of 27 pass: clock pin slew at most 57.3 ps (top, SS) and 60.0 ps (partition, SS), trunk share 97.6% (top) and 95.5% (partition); flat timing at every corner and mode (worst setup +6.8 ps at SS in func, worst hold +5.2 ps at FF in shift); partition insertion inside the top 252.3 to 252.9 ps against 270 ps |
+| Hand-off | `make handoff` on the r30 build (`manifest: 131 files, commit e4624f985061`); insertion to the port registers clk_core 556.0, 440.3 and 385.3 ps, clk_apb 120.9, 92.0 and 78.3 ps at SS, TT and FF |
+| Open | the top's hold passes with the slow corner's derates; three surviving top mutants and the partition's survivors (tb/README.rst); the ECO stage still sources passes that acted on nothing in r30 (scan-port renames, hold cells given back, clock-net buffers) and its timing passes, off since run r16 (`EQ_ECO_TIMING`), all at commit e4624f9; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl`, and that of `flow/common/delay_chains.tcl` repeats that of `flow/common/clock_split.tcl` |
 
 ## Release 1.2
 
@@ -173,51 +138,47 @@ signoff/pending is a fault of the sign-off command.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the latest
-measurement of a build whose sign-off ran to the end, with the commit and
-run that produced it. Run r26 is the latest release build of release 1.3
-(runs/r26_release.rst). Preview builds of the later commits (runs r28e,
-r28r-2 and r28p-2, runs/r28_release.rst and runs/r28p_part_delay_chains.rst)
-are named where they differ; none of them is a release build. Release 1.2's figures are in runs/r24_release.rst, release 1.1's
-in runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
+The table gives each target of the specification against release 1.3's
+build, run r30 (runs/r30_release.rst): one `make signoff` of commit
+e4624f9 from a clean checkout with an empty build folder. Release 1.2's
+figures are in runs/r24_release.rst, release 1.1's in
+runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | 01c49a0, r26 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | 01c49a0, r26 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 01c49a0, r26 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items; 16 of 16 also on the RTL of commit 17f8637, in a development checkout | 01c49a0, r26 sign-off | met |
-| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | 01c49a0, r26 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 01c49a0, r26 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` (also in both makes of r27, same figures) | 01c49a0, r26 | met |
-| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF FAIL slough_eq (not signed off): 27 passed; failed: slack, levels; open: record`; r28e (r27's top after db3cd82's ECO stage, development checkout) passed every timing, layout and simulation check and failed only on that checkout's stale pending row, older partition sign-off and one excepted endpoint since recorded | 01c49a0, r26 | missed |
-| Setup and hold, eq_part, every mode and corner | met | setup +3.0 ps at SS, hold +1.4 ps at FF | 01c49a0, r26 | met |
-| Setup and hold, top, every mode and corner | met | setup -15.2 ps (func, the reset path to `out_data[60]`) and +47.9 ps (shift) at SS, hold +5.0 ps (func) and +1.1 ps (shift) at FF (sign-off); r28e: setup +7.7 ps (func) at SS, hold +4.5 ps (func) at FF | 01c49a0, r26 | missed |
-| Flat timing across the hierarchy, every mode and corner | met | SS setup -15.5 ps (func, the same reset path); every other corner and mode passes; r28p-2 passes SS in func at +7.7 ps (other corners not run) | 01c49a0, r26 own check | missed |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 01c49a0, r26 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 66.1 ps (`clock_column_2/A`), both at SS (own check); r28r-2's routed base 58.4 ps at SS (stage report, before an ECO stage) | 01c49a0, r26 | partition met, top missed |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | 01c49a0, r26 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 42.8 ps worst pair at SS (own check, extracted) | 01c49a0, r26 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 43.3 ps (clk_core) | 01c49a0, r26 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 324.1 to 329.9 ps to the pins, 240.0 to 241.1 ps mean and 273.2 to 274.3 ps worst inside; r28p-2 252.2 to 253.1 ps worst inside (estimate, top balanced to the earlier partition) | 01c49a0, r26 own check | missed inside (4.3 ps) |
-| Clock trunks on trunk layers | at least 95% | eq_part 95.9% on M5 and M6 (58 nets); top 95.4% on M6 and M7 (112 nets), both under the leaf-level rule of the specification's section 6; r28r-2's routed base 97.9% (115 nets) | 01c49a0, r26 own check | met |
-| SLVT share | at most 35% of cells | eq_part 18.6%, top 16.4% | 01c49a0, r26 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 40,078 placed | 01c49a0, r26 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,627 synthesized, 25,994 placed | 01c49a0, r26 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | 01c49a0, r26 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um | 01c49a0, r26 | met |
-| DRC and LVS | clean | both levels passed | 01c49a0, r26 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 01c49a0, r26 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | e4624f9, r30 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | e4624f9, r30 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | e4624f9, r30 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items | e4624f9, r30 sign-off | met |
+| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | e4624f9, r30 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | e4624f9, r30 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` | e4624f9, r30 | met |
+| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF PASS slough_eq: 30 passed` | e4624f9, r30 | met |
+| Setup and hold, eq_part, every mode and corner | met | setup +6.3 ps at SS, hold +5.2 ps at FF | e4624f9, r30 | met |
+| Setup and hold, top, every mode and corner | met | setup +8.6 ps (func) and +73.7 ps (shift) at SS, hold +6.1 ps (func) and +10.1 ps (shift) at FF | e4624f9, r30 | met |
+| Flat timing across the hierarchy, every mode and corner | met | worst setup +6.8 ps (SS, func), worst hold +5.2 ps (FF, shift) | e4624f9, r30 own check | met |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | e4624f9, r30 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 57.3 ps (`clock_branch_0_north_1/A`), both at SS (own check) | e4624f9, r30 | met |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | e4624f9, r30 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 25.4 ps worst pair at SS (own check, extracted) | e4624f9, r30 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 29.5 ps (clk_core) | e4624f9, r30 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 322.6 to 326.7 ps to the pins, 236.6 to 237.2 ps mean and 252.3 to 252.9 ps worst inside | e4624f9, r30 own check | met |
+| Clock trunks on trunk layers | at least 95% | eq_part 95.5% on M5 and M6 (55 nets); top 97.6% on M6 and M7 (119 nets), both under the leaf-level rule of the specification's section 6 | e4624f9, r30 own check | met |
+| SLVT share | at most 35% of cells | eq_part 18.7%, top 16.4% | e4624f9, r30 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 39,794 placed | e4624f9, r30 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,771 synthesized, 25,602 placed | e4624f9, r30 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | e4624f9, r30 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 890.19 x 127.17 um (113,205 um2) | e4624f9, r30 | met |
+| DRC and LVS | clean | both levels passed | e4624f9, r30 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | e4624f9, r30 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
-signoff/pending lists every miss of run r26 that no later finished build
-has cleared, with its figure and cause and the preview figures of the fix:
-the top's clock check, the hierarchy skew's insertion and the flat timing.
-What stays open without failing a limit is listed in the release tables
-above and in runs/r26_release.rst. No item is a fault of the sign-off
-command.
+signoff/pending is empty: run r30 cleared every miss of run r26 (the top's
+clock check, the hierarchy skew's insertion and the flat timing). What
+stays open without failing a limit is listed in the release table above
+and in runs/r30_release.rst. No item is a fault of the sign-off command.
 
 ## Layout of the repository
 
