@@ -21,9 +21,9 @@ routed base run's, before the ECO stage).*
 
 **Status: release 1.3 is commit e4624f9, built in run r30 by one `make
 signoff` from a clean clone with an empty build folder, and signed off at
-both levels: `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS slough_eq: 30
-passed`. All 27
-own checks pass.** `make handoff` ran on the same build. Release 1.3
+both levels: `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS
+slough_eq: 30 passed`. All 27 own checks pass.** `make handoff` ran on the
+same build. Release 1.3
 repairs seven faults of the RTL of both levels that directed tests at the
 top ports found (section below), and counts every clock net that drives no
 register or SRAM clock pin as above the leaf level.
@@ -73,7 +73,7 @@ with the stream idle 24,655 cycles (sign-off bench, run r30).
 | Top timing at sign-off | setup +8.6 ps (func) and +73.7 ps (shift) at SS; hold +6.1 ps (func) and +10.1 ps (shift) at FF; 25,602 placed cells, 420.1 mW (estimate), 0.96% static drop |
 | Own checks | 27 of 27 pass: clock pin slew at most 57.3 ps (top, SS) and 60.0 ps (partition, SS), trunk share 97.6% (top) and 95.5% (partition); flat timing at every corner and mode (worst setup +6.8 ps at SS in func, worst hold +5.2 ps at FF in shift); partition insertion inside the top 252.3 to 252.9 ps against 270 ps |
 | Hand-off | `make handoff` on the r30 build (`manifest: 131 files, commit e4624f985061`); insertion to the port registers clk_core 556.0, 440.3 and 385.3 ps, clk_apb 120.9, 92.0 and 78.3 ps at SS, TT and FF |
-| Open | the top's hold passes with the slow corner's derates; three surviving top mutants and the partition's survivors (tb/README.rst); the ECO stage still sources passes that acted on nothing in r30 (scan-port renames, hold cells given back, clock-net buffers) and its timing passes, off since run r16 (`EQ_ECO_TIMING`), all at commit e4624f9; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl`, and that of `flow/common/delay_chains.tcl` repeats that of `flow/common/clock_split.tcl` |
+| Open | the top's hold passes with the slow corner's derates; three surviving top mutants and the partition's survivors (tb/README.rst); the ECO stage still sources passes that acted on nothing in r30 (scan-port renames, hold cells given back, clock-net buffers) and its timing passes, off since run r16 (`EQ_ECO_TIMING`), all at commit e4624f9; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl`, and that of `flow/common/delay_chains.tcl` repeats that of `flow/common/clock_split.tcl`; the bench's OVERRUN and PASS_DONE trials before a core reset share a six-line strobe prelude |
 
 ## Release 1.2
 
