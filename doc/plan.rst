@@ -1332,8 +1332,9 @@ table below lists the changes.
        ``OVERRUN`` requests or their waiting events: a request stays up
        until the APB side acknowledges it, an APB reset drops it, and only
        both resets together, as at power-up, clear them. The ``PASS_DONE``
-       request rises at the pass's last edge, from the new ``pass_last`` of
-       ``eq_update``, one edge ahead of ``pass_done``.
+       request rises at the edge that ends the pass, the edge after its last
+       (interface, section 2.2), from the new ``pass_last`` of
+       ``eq_update``, one edge earlier than before.
      - A core reset that fell less than one clk_apb cycle after an
        ``OVERRUN`` strobe or the end of a pass could clear the request before
        the APB side had sampled it, so the report was lost, against interface

@@ -830,7 +830,7 @@ module eq_update
   assign pass_end   = pass_busy && reads_done && loads_done && !zone_full
                    && target_state == TGT_IDLE && &credit;
 
-  // High in the cycle up to the pass's last edge, one edge ahead of
+  // High in the cycle up to the edge that ends the pass, one edge ahead of
   // pass_done, so that the PASS_DONE report starts at that edge
   assign pass_last  = pass_end;
 

@@ -53,10 +53,11 @@ above them (probe of the clock tree database; every other tap stands
 within 2.1 um of its group's centre). A tap stands in the M7 gap nearest
 its group's centre, on the row next above that centre on which it fits.
 Next to that group the rows of the nearest gap stop short of the tap's
-width, and the first row above that fits was in the north strip. The
-build of 9bb0441 moved the group to that x, so the case had not arisen in
-earlier builds. The clock tree stage's report already showed the pins at
-212 ps, as an estimate from placement.
+width, and the first row above that fits was in the north strip. No
+earlier build showed such a pin (r26 and r28r-2 read 66.1 and 58.4 ps at
+other pins); where the group stood in those builds was not traced. The
+clock tree stage's report already showed the pins at 212 ps, as an
+estimate from placement, and no stage stops on it.
 
 Mend (commit e4624f9). A tap or a clock gate tries the ten gaps nearest its
 group's centre in turn and takes the first with a row within 3 um of the
