@@ -75,6 +75,13 @@ with the stream idle 24,655 cycles (sign-off bench, run r30).
 | Hand-off | `make handoff` on the r30 build (`manifest: 131 files, commit e4624f985061`); insertion to the port registers clk_core 556.0, 440.3 and 385.3 ps, clk_apb 120.9, 92.0 and 78.3 ps at SS, TT and FF |
 | Open | the top's hold passes with the slow corner's derates; three surviving top mutants and the partition's survivors (tb/README.rst); the ECO stage still sources passes that acted on nothing in r30 (scan-port renames, hold cells given back, clock-net buffers) and its timing passes, off since run r16 (`EQ_ECO_TIMING`), all at commit e4624f9; near copies of the root-buffer code of `cts_before.tcl`, of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`, and of the two slew loops in `flow/slough_eq/eco_slew.tcl`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl`, and that of `flow/common/delay_chains.tcl` repeats that of `flow/common/clock_split.tcl`; the bench's OVERRUN and PASS_DONE trials before a core reset share a six-line strobe prelude |
 
+Later commits change no logic, flow or constraint: 147ce69, 966b55c and
+8dedaae add run records and documents; 8a5212e corrects one comment line
+of `rtl/eq_update.sv` (the edge at which `pass_last` is high) and the
+matching specification text. The bench passes on 8a5212e (16 of 16, a
+development checkout); its layout was not rebuilt, and its synthesis
+input hash differs from e4624f9's by that comment.
+
 ## Release 1.2
 
 Targets of the hold-cell recovery against release 1.1, measured on run
