@@ -54,7 +54,6 @@ module eq_cfg_sync (
   input  logic [63:0]       ind_rdata,
   input  logic              pass_busy,
   input  logic              pass_last,
-  input  logic              pass_done,
   input  logic [15:0]       pass_cycles,
   input  logic [10:0]       skip_count,
   input  logic              overrun,
@@ -314,10 +313,12 @@ module eq_cfg_sync (
   // =========================================================================
 
   // The pass figures have no reset for the same reason as the result. They
-  // are taken one edge after done_req rises, and the APB side, whose
-  // synchronizer takes two clk_apb edges, reads them at a later edge.
+  // are taken at the edge that ends the pass, the edge at which done_req
+  // rises or the waiting event is held, also when that edge is the first of
+  // a core reset, and the APB side, whose synchronizer takes two clk_apb
+  // edges, reads them at a later edge.
   always_ff @(posedge clk_core) begin
-    if (pass_done) begin
+    if (pass_last) begin
       pass_cycles_apb <= pass_cycles;
       skip_count_apb  <= skip_count;
     end
@@ -326,11 +327,13 @@ module eq_cfg_sync (
   // An event waits while the APB side is in reset and is then delivered. A
   // request that the APB reset catches is dropped, since its flag is cleared
   // by that reset anyway. A core reset clears neither the request nor the
-  // waiting event: an event raised before the core reset takes effect is
-  // held until the APB side has taken it (interface specification, sections
-  // 2.2 and 4.1). The core logic that raises events is in reset meanwhile,
-  // so no new event arrives. Only both resets together, as at power-up,
-  // clear them.
+  // waiting event: pass_last and overrun come straight from the registers
+  // that hold the event in eq_update, so an event registered before the
+  // core flops are reset is taken here at the latest at the reset's first
+  // edge and held until the APB side has taken it (interface specification,
+  // sections 2.2 and 4.1). The core logic that raises events is in reset
+  // meanwhile, so no new event arrives. Only both resets together, as at
+  // power-up, clear them.
   logic done_wait;
   logic done_raise;
   logic overrun_wait;

@@ -42,7 +42,6 @@ module eq_update
   // Pass status
   output logic              pass_busy,
   output logic              pass_last,
-  output logic              pass_done,
   output logic [15:0]       pass_cycles,
   output logic [10:0]       skip_count,
   output logic              overrun,
@@ -112,17 +111,13 @@ module eq_update
     if (!rst_n) begin
       frame_q     <= 1'b0;
       start_check <= 1'b0;
-      overrun     <= 1'b0;
       pass_busy   <= 1'b0;
       pass_load   <= 1'b0;
-      pass_done   <= 1'b0;
       pass_cycles <= '0;
       cfg_pending <= 1'b0;
     end else begin
       frame_q     <= frame_strobe;
       start_check <= frame_q && !in_pass;
-      overrun     <= frame_q && in_pass;
-      pass_done   <= pass_end;
 
       if (apply_load) begin
         cfg_pending <= 1'b1;
@@ -830,8 +825,13 @@ module eq_update
   assign pass_end   = pass_busy && reads_done && loads_done && !zone_full
                    && target_state == TGT_IDLE && &credit;
 
-  // High in the cycle up to the edge that ends the pass, one edge ahead of
-  // pass_done, so that the PASS_DONE report starts at that edge
+  // The events are raised from the registers that hold them, not registered
+  // again here, so that the first edge of a core reset, which clears those
+  // registers, is also the edge that takes the event on to eq_cfg_sync.
+  // pass_last is high in the cycle up to the edge that ends the pass, while
+  // pass_cycles and skip_count hold the pass's figures; overrun is high in
+  // the cycle after the edge that samples a strobe during a pass.
   assign pass_last  = pass_end;
+  assign overrun    = frame_q && in_pass;
 
 endmodule

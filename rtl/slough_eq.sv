@@ -135,7 +135,6 @@ module slough_eq
   logic [63:0]       ind_rdata;
   logic              pass_busy;
   logic              pass_last;
-  logic              pass_done;
   logic [15:0]       pass_cycles;
   logic [10:0]       skip_count;
   logic              overrun;
@@ -231,7 +230,6 @@ module slough_eq
     .ind_rdata       (ind_rdata),
     .pass_busy       (pass_busy),
     .pass_last       (pass_last),
-    .pass_done       (pass_done),
     .pass_cycles     (pass_cycles),
     .skip_count      (skip_count),
     .overrun         (overrun),
@@ -327,7 +325,6 @@ module slough_eq
     .ind_rdata    (ind_rdata),
     .pass_busy    (pass_busy),
     .pass_last    (pass_last),
-    .pass_done    (pass_done),
     .pass_cycles  (pass_cycles),
     .skip_count   (skip_count),
     .overrun      (overrun),
