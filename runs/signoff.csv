@@ -20,13 +20,13 @@ slough_eq,bench_update_cycles,24655
 slough_eq,cell_area_um2,3388.11
 slough_eq,core_area_um2,111630
 slough_eq,die_area_um2,112725
-slough_eq,excepted_endpoints,6566
+slough_eq,excepted_endpoints,6564
 slough_eq,exceptions,17
-slough_eq,hold_slack_ns,0.004108
+slough_eq,hold_slack_ns,0.007454
 slough_eq,max_delays_ns,1
 slough_eq,period_ns,1
 slough_eq,power_mw,420.184
-slough_eq,setup_slack_ns,0.015829
+slough_eq,setup_slack_ns,0.043153
 slough_eq,synth_cells,19666
 slough_eq,timed_endpoints,11734
 slough_eq,wire_length_um,138298
