@@ -518,9 +518,10 @@ words, history) are kept. The APB side sees ``STATUS.CORE_RESET``, drops
 ``STATUS.APPLY_PENDING`` (the request is cancelled), ends an indirect access
 with an error, and ends every write to ``APPLY`` or ``IND_CMD`` with an error
 until the core has left reset. The APB registers keep their values. A
-core reset drops no event: a ``PASS_DONE`` or ``OVERRUN`` event before the
-core flops are reset is reported within the times of section 2.2, and one
-that waits for the end of an APB reset is reported after it.
+``PASS_DONE`` or ``OVERRUN`` event before the core flops are reset is
+reported within the times of section 2.2. One that waits for the end of an
+APB reset is dropped if the core flops are reset before the APB side leaves
+reset, as at power-up.
 
 The minimum low time of ``rst_core_n`` is 8 cycles of clk_core and 4 cycles of
 clk_apb, whichever is longer.
@@ -540,8 +541,9 @@ pending APPLY, which the core then never loads if ``rst_apb_n`` falls at least
 registers, ``IND_WDATA`` and the ``IND_CMD`` fields are cleared one clk_apb
 edge after the other registers, so that the core sees the reset before the
 data it may be loading changes. A ``PASS_DONE`` or ``OVERRUN`` event while the
-APB side is in reset is reported after the reset, and one whose report is in
-progress when the reset asserts is dropped. An event within three clk_core
+APB side is in reset is reported after the reset, unless the core flops are
+reset before the APB side leaves reset (section 4.1), and one whose report is
+in progress when the reset asserts is dropped. An event within three clk_core
 cycles after ``rst_apb_n`` falls may be dropped as well. An indirect access in
 the core completes there and its result is dropped, and the first access
 after the reset starts in the core only once it has ended. The core keeps its
