@@ -1343,6 +1343,35 @@ table below lists the changes.
        the three clk_apb cycles of section 2.2. The ``event_*`` checks of
        ``test=resets`` fail on the earlier RTL.
 
+Release 1.4 changes the top's RTL alone, to repair two faults of status
+events at the first edge of a core reset. The partition's RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``eq_update``, ``eq_cfg_sync``, ``slough_eq``
+     - ``eq_update`` no longer registers the ``OVERRUN`` and ``PASS_DONE``
+       events again: its ``overrun`` output is the strobe's port register
+       during a pass (``frame_q`` and ``in_pass``), and its ``pass_done``
+       output and flop are removed. ``eq_cfg_sync`` takes ``PASS_CYCLES``
+       and ``SKIP_COUNT`` at the edge that ends the pass (``pass_last``),
+       the edge at which the ``PASS_DONE`` request rises, in place of one
+       edge later. The ``OVERRUN`` request rises one edge earlier than
+       before, at the edge after the strobe's.
+     - With the core flops reset from the edge after a strobe that overruns
+       a pass, the reset cleared the ``overrun`` flop before ``eq_cfg_sync``
+       had taken it, and ``OVERRUN`` was never set, against interface
+       section 4.1. With the core flops reset from the edge that ends a
+       pass, ``PASS_DONE`` was set with the previous pass's ``PASS_CYCLES``
+       and ``SKIP_COUNT``, against section 2.2. An event registered in the
+       core before its flops are reset now reaches the flops that a core
+       reset does not clear at the latest at the reset's first edge. The
+       ``event_overrun_edge`` and ``event_pass_edge_figures`` checks of
+       ``test=resets`` fail on the earlier RTL.
+
 The latency (16 cycles), the throughput (4 samples a cycle) and the length
 of a regular pass with the stream idle (section 2.9) are unchanged.
 
