@@ -24,9 +24,9 @@ ECO_VARIANT := $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/slough_eq/eco \
 ECO_OWN_TOP := $(filter $(TOP_RESULTS)/6_final.odb,$(ECO_SOURCE))
 
 # The base run meets timing, and the stage mends the routed slew misses
-# alone. Its timing passes, which judge edited nets from the global route,
-# run with EQ_ECO_TIMING=1.
-EQ_ECO_TIMING ?= 0
+# alone. Its timing passes, which judged edited nets from the global route
+# and were left out from run r16 on, are in flow/slough_eq/retired, outside
+# the build.
 
 # The clock trim leaves no register group more than this many ps before
 # the latest one, half of sign-off's port-register window of 50 ps either
@@ -43,7 +43,7 @@ EQ_ECO_LINK_MARGIN ?= 10
 EQ_ECO_LINK_SETUP ?= 60
 
 eco_orfs = $(call top_backend) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
-	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) EQ_ECO_TIMING=$(EQ_ECO_TIMING) \
+	ECO_SOURCE=$(ECO_SOURCE) ECO_SPEF=$(ECO_SPEF) \
 	EQ_ECO_CLOCK_SPREAD=$(EQ_ECO_CLOCK_SPREAD) EQ_ECO_LINK_MARGIN=$(EQ_ECO_LINK_MARGIN) \
 	EQ_ECO_LINK_SETUP=$(EQ_ECO_LINK_SETUP)
 
@@ -63,7 +63,7 @@ slough_eq-eco: $(ECO_STAMPS)/eco.done
 # ---------------------------------------------------------------------------
 
 $(ECO_STAMPS)/eco.hash: $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.hash) FORCE
-	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_TIMING) $(EQ_ECO_CLOCK_SPREAD) $(EQ_ECO_LINK_MARGIN) $(EQ_ECO_LINK_SETUP))
+	$(call stamp,$(ECO_SCRIPTS) $(TOP_BACKEND) $(TOP_SDC) $(if $(ECO_OWN_TOP),$(TOP_STAMPS:$(ROOT)/%=%)/final.hash,$(ECO_SOURCE) $(ECO_SPEF)),$(TOP_CORES) $(EQ_ECO_CLOCK_SPREAD) $(EQ_ECO_LINK_MARGIN) $(EQ_ECO_LINK_SETUP))
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.hash $(if $(ECO_OWN_TOP),$(TOP_STAMPS)/final.done)
 	rm -rf $(ECO_VARIANT)

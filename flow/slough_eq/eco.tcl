@@ -9,7 +9,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 source [file join [file dirname [info script]] eco_nets.tcl]
 source [file join [file dirname [info script]] eco_split.tcl]
-source [file join [file dirname [info script]] eco_skew.tcl]
 source [file join [file dirname [info script]] eco_load.tcl]
 source [file join [file dirname [info script]] eco_trim.tcl]
 source [file join [file dirname [info script]] eco_hold_trim.tcl]
@@ -17,5 +16,4 @@ source [file join [file dirname [info script]] eco_link_timing.tcl]
 source [file join [file dirname [info script]] eco_open.tcl]
 source [file join [file dirname [info script]] eco_link_cells.tcl]
 source [file join [file dirname [info script]] eco_slew.tcl]
-source [file join [file dirname [info script]] eco_timing.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]

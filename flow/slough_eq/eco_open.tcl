@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_open.tcl : incremental routing opened, scan port nets, state before the edits
+# eco_open.tcl : incremental routing opened, state before the edits
 # ===========================================================================
 
 # Sourced by eco.tcl in its order, at global level, so that the passes
@@ -22,33 +22,6 @@ estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
-
-# ---------------------------------------------------------------------------
-# Scan port nets
-# ---------------------------------------------------------------------------
-
-# A netlist writer names a port's net after the port. Where the port sits
-# on another net while a core-side net carries the port's name, the two
-# nets drive one name in the netlist. The names are swapped. This comes
-# after the parasitics, which the SPEF gives by name.
-set renamed 0
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    set net  [$term getNet]
-    if {![string match scan_* $name] || $net eq "NULL" || [$net getName] eq $name} {
-        continue
-    }
-    set other [$block findNet $name]
-    if {$other eq "NULL"} {
-        continue
-    }
-    set core_name [$net getName]
-    if {![$net rename "${core_name}_eco"] || ![$other rename $core_name] || ![$net rename $name]} {
-        utl::error FLW 1203 "eco: cannot swap the names of $name and $core_name"
-    }
-    incr renamed
-}
-utl::info FLW 1204 "eco: $renamed scan port nets renamed"
 
 # ---------------------------------------------------------------------------
 # State before the edits

@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco_slew.tcl : data and clock slew repair
+# eco_slew.tcl : data slew repair
 # ===========================================================================
 
 # Sourced by eco.tcl in its order, at global level, so that the passes
@@ -46,18 +46,6 @@ foreach miss [slew_misses $data_target 0] {
 }
 utl::info FLW 1205 "eco: $data_buffers buffers on long data nets"
 
-# The resizer swaps a hold cell for a buffer of the same function to mend
-# its slew, and gives up its delay: on r11 that left ten clk_apb hold
-# misses at FF, down to -24.4 ps. Such a cell gets its hold master back.
-# Held with set_dont_touch instead, a hold cell stops the resizer's
-# buffering ahead of it (RSZ-3006).
-set hold_masters [dict create]
-foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} {
-        dict set hold_masters [$inst getName] [$inst getMaster]
-    }
-}
-
 # Registers and clock gates keep their masters. A resized register moves
 # its clock pin, and its tap's net is routed again: in run r15 the new
 # route of one tap put a register 18.8 ps after the tap, with a clock pin
@@ -100,43 +88,8 @@ if {$resized_sinks > 0} {
     utl::error FLW 1235 "eco: the slew repair resized $resized_sinks registers or clock gates"
 }
 utl::info FLW 1236 "eco: [dict size $sink_masters] registers and clock gates kept their masters"
-set restored 0
-dict for {name master} $hold_masters {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![string match HB* [[$inst getMaster] getName]]} {
-        $inst swapMaster $master
-        incr restored
-    }
-}
-utl::info FLW 1217 "eco: $restored hold cells given back their master after the slew repair"
 
-# ---------------------------------------------------------------------------
-# Clock slew
-# ---------------------------------------------------------------------------
-
-# repair_design leaves clock nets alone. Each clock net with a pin over the
-# target gets tree buffers along its wire. The functional SDC is read again
-# afterwards, because its port delays count from the mean arrival.
-set clock_target [expr {$clock_slew_limit * (1.0 - $slew_margin / 100.0)}]
-set clock_buffer BUFx24_ASAP7_75t_SL
-
-# The trunk's and branches' nets are left alone: a buffer on one side of
-# the trunk delays that side's partitions and registers alone, and in run
-# r10 one on the west branch put 61 of 138 port registers more than 50 ps
-# from their mean.
-set clock_buffers 0
-set seen [dict create]
-foreach miss [slew_misses $clock_slew_limit 1] {
-    lassign $miss net iterm slew
-    if {[dict exists $seen $net] || ![$iterm isInputSignal]} {
-        continue
-    }
-    dict set seen $net 1
-    if {[regexp {^(clk_core_root|clock_trunk_|clock_branch_|clock_column_)} [$net getName]]} {
-        utl::warn FLW 1213 [format "eco: trunk net %s left at %.1f ps" [$net getName] $slew]
-        continue
-    }
-    incr clock_buffers [split_route $net $iterm $slew $clock_target 0.0 $clock_buffer eco_clkbuf]
-}
-utl::info FLW 1206 "eco: $clock_buffers buffers on clock nets"
+# The functional SDC is read again, since its port delays count from the
+# mean clock arrival.
 read_func
+report_figures "func after the slew repairs, estimated"

@@ -5,6 +5,20 @@
 # Sourced by eco.tcl in its order, at global level, so that the passes
 # share the session's variables and procedures.
 
+proc user_time {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# Clock arrival at a pin for each corner, midway between early and late.
+proc corner_arrivals {pin} {
+    set arrivals [dict create]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner seconds} [lindex [dict values $times] 0] {
+        dict set arrivals $corner [user_time $seconds]
+    }
+    return $arrivals
+}
+
 # ---------------------------------------------------------------------------
 # Clock branches on the extracted layout
 # ---------------------------------------------------------------------------

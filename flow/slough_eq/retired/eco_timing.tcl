@@ -2,14 +2,18 @@
 # eco_timing.tcl : setup and hold passes
 # ===========================================================================
 
+# Not sourced by the build. The ECO stage (eco.tcl) sourced this file up to
+# commit 4801205, release 1.4, after the slew repair; its passes ran only
+# with EQ_ECO_TIMING=1 and were left out from run r16 on. It needs the
+# procedures of eco_skew.tcl beside it. Its first report now ends
+# eco_slew.tcl.
+
 # Sourced by eco.tcl in its order, at global level, so that the passes
 # share the session's variables and procedures.
 
 # ---------------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------------
-
-report_figures "func after the slew repairs, estimated"
 
 # The timing passes judge the edited nets from the global route, whose
 # estimate read setup 46 to 75 ps worse than the routed result in runs r10
@@ -89,8 +93,4 @@ proc timing_passes {} {
     report_figures "func after the second pass, estimated"
 }
 
-if {$::env(EQ_ECO_TIMING)} {
-    timing_passes
-} else {
-    utl::info FLW 1214 "eco: timing passes left out, EQ_ECO_TIMING is 0"
-}
+timing_passes

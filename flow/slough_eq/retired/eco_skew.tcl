@@ -1,13 +1,15 @@
 # ===========================================================================
-# eco_skew.tcl : slack, arrival and skew procedures of the timing passes
+# eco_skew.tcl : slack and skew procedures of the timing passes
 # ===========================================================================
+
+# Not sourced by the build. The ECO stage (eco.tcl) sourced this file up to
+# commit 4801205, release 1.4, for its timing passes (eco_timing.tcl), which
+# ran only with EQ_ECO_TIMING=1 and were left out from run r16 on. The
+# procedures user_time and corner_arrivals, which the clock trim uses too,
+# are in eco_trim.tcl.
 
 # Sourced by eco.tcl in its order, at global level, so that the passes
 # share the session's variables and procedures.
-
-proc user_time {seconds} {
-    return [sta::time_sta_ui $seconds]
-}
 
 # Worst slack at a pin for each corner, in ps.
 proc corner_slacks {pin side} {
@@ -17,16 +19,6 @@ proc corner_slacks {pin side} {
         dict set slacks $corner [expr {[llength $ends] ? [user_time [[lindex $ends 0] slack]] : 1e6}]
     }
     return $slacks
-}
-
-# Clock arrival at a pin for each corner, midway between early and late.
-proc corner_arrivals {pin} {
-    set arrivals [dict create]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {corner seconds} [lindex [dict values $times] 0] {
-        dict set arrivals $corner [user_time $seconds]
-    }
-    return $arrivals
 }
 
 # The smaller of hold and setup slack over all corners once the clock pin
