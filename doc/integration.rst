@@ -13,12 +13,13 @@ register map in section 2. The hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF and the SDC of each mode) are written by ``make
 handoff`` from the routed databases.
 
-The release for integration is release 1.3, commit e4624f9, built from a
-clean checkout by one ``make signoff`` and signed off at both levels in run
-r30, whose ``make handoff`` wrote the views. It repairs the RTL of both
-levels and keeps the ports, pins, registers and timing budgets of release
-1.2. The insertion (section 3.1), power and static drop (section 7) are
-run r30's. The port budgets of section 4 and the operation figures of
+The release for integration is release 1.4, commit 4801205, signed off at
+both levels in run r31, a build from a clean checkout whose ``make
+handoff`` wrote the views. It repairs two faults of the top's status
+events at a core reset (interface specification, sections 2.2 and 4.1)
+and keeps the ports, pins, registers and timing budgets of release 1.3.
+The insertion (section 3.1), power and static drop (section 7) are run
+r31's. The port budgets of section 4 and the operation figures of
 section 5 are the specification's, unchanged since release 1.2, and the
 pins of section 2 and the scan chains of section 8 are read from an
 earlier run, r07.
@@ -136,7 +137,7 @@ The clock tree paths of the hand-off Liberty give the earliest and latest sink
 of each clock without derates, so they bound this figure but do not replace
 it.
 
-The hand-off of release 1.3 (run r30) reads it from the routed database as
+The hand-off of release 1.4 (run r31) reads it from the routed database as
 follows, in ps, in func:
 
 .. list-table::
@@ -147,15 +148,15 @@ follows, in ps, in func:
      - TT
      - FF
    * - clk_core
-     - 556.0
-     - 440.3
-     - 385.3
+     - 553.6
+     - 438.5
+     - 383.6
    * - clk_apb
-     - 120.9
-     - 92.0
-     - 78.3
+     - 124.4
+     - 94.8
+     - 80.8
 
-In run r30's sign-off, the clk_core port registers lie at most 29.5 ps from
+In run r31's sign-off, the clk_core port registers lie at most 40.7 ps from
 their mean at SS.
 
 4. Port timing
@@ -295,7 +296,7 @@ rail.
 The chip's grid must connect to every strap of both rails. The current per
 rail follows from the sign-off power at TT (0.7 V), which rests on the
 bench workload's activity and the specification's SRAM figures, so it is an
-estimate. The table below gives it for run r30. The top's sign-off counts
+estimate. The table below gives it for run r31. The top's sign-off counts
 each partition at its own sign-off figure, so the top's own logic is the
 whole block less eight partitions.
 
@@ -306,13 +307,13 @@ whole block less eight partitions.
      - Power
      - Current per rail
    * - Whole block
-     - 420.13 mW
+     - 420.05 mW
      - 600 mA, 7.3 mA per strap
    * - Each partition
      - 51.92 mW
      - 74 mA
    * - Top's own logic
-     - 4.80 mW
+     - 4.73 mW
      - 7 mA
 
 7.1 Static drop
@@ -335,15 +336,15 @@ shares.
    * - Top, M9 pins to the partition pins and the top's cells
      - 1.5%
      - 10.5 mV
-     - 0.96%, worst rail (r30)
+     - 0.96%, worst rail (r31)
    * - Partition, its M6 pins to its cells
      - 1.5%
      - 10.5 mV
-     - 0.64%, worst rail (r30)
+     - 0.64%, worst rail (r31)
    * - Block, M9 pins to a partition's cells
      - 3%
      - 21 mV
-     - 1.60% (r30, the sum of both levels)
+     - 1.60% (r31, the sum of both levels)
 
 8. Test
 =======
@@ -402,10 +403,10 @@ must meet the following conditions.
 10. Open items
 ==============
 
-Release 1.3 (commit e4624f9, run r30) is signed off at both levels, and
+Release 1.4 (commit 4801205, run r31) is signed off at both levels, and
 every own check passes. The items below stay open.
 
 - Constraints for the capture cycle (``test_mode`` at 1, ``scan_en`` at 0), which neither mode times.
 - The chip's own share of the static drop ahead of the M9 pins.
 - The top's hold passes use the slow corner's derates.
-- Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, the two slew loops of ``flow/slough_eq/eco_slew.tcl``, and the clock-net walks of ``flow/common/delay_chains.tcl`` and ``flow/common/clock_split.tcl``.
+- Near copies in the flow scripts stay: the root-buffer code of ``cts_before.tcl``, ``scan_stitch.tcl`` in ``flow/common`` and ``flow/slough_eq``, and the clock-net walks of ``flow/common/delay_chains.tcl`` and ``flow/common/clock_split.tcl``.

@@ -1378,6 +1378,56 @@ of a regular pass with the stream idle (section 2.9) are unchanged.
 9. Releases
 ===========
 
+Release 1.4 is commit 4801205, built in run r31 from a fresh clone of
+commit 880f0f1 with an empty build folder. Its first ``make signoff``
+passed every check of both levels but the top's record of its main
+figures, whose setup slack had moved with the new layout; commit 4801205
+renews that record (runs/signoff.csv) alone, and its ``make signoff`` on
+the same build, with every layout stage kept, signed off both levels.
+``make handoff`` ran on that build. Release 1.4 changes the top's RTL
+(section 8) and nothing in the flow or constraints. The table gives its
+sign-off results at the specified corners and modes; the partition's are
+those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - eq_part, releases 1.3 and 1.4
+     - slough_eq, release 1.4
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - Worst setup slack
+     - +6.3 ps (func, SS)
+     - +43.2 ps (func, SS), +108.4 ps (shift, SS)
+   * - Worst hold slack
+     - +5.2 ps (FF)
+     - +7.5 ps (func, FF), +9.8 ps (shift, FF)
+   * - Flat timing across the hierarchy (own check)
+     - -
+     - setup +34.3 ps (func, SS), hold +5.2 ps (shift, FF)
+   * - Worst clock pin slew (own check)
+     - 60.0 ps (SS)
+     - 52.8 ps (SS)
+   * - Partitions' insertion inside the top, worst register (own check)
+     - -
+     - 252.3 to 253.1 ps against 270 ps
+   * - Static IR drop, worst rail
+     - 0.64%
+     - 0.96%
+   * - Clock wire above the leaf level on the trunk layers (section 6 rule)
+     - 95.5% (55 nets)
+     - 97.9% (115 nets)
+   * - Placed standard cells
+     - 39,794
+     - 25,372
+   * - Power at the workload (estimate)
+     - 51.92 mW
+     - 420.1 mW with eight partitions
+
+Release 1.3's results follow.
+
 Release 1.3 is commit e4624f9, built in run r30 by one ``make signoff``
 from a fresh clone with an empty build folder, with no commit pulled
 during the run, and handed off by ``make handoff`` on the same build. Both

@@ -414,6 +414,26 @@ level. No run before r25 was measured under that rule.
      - 0
      - 0
      - SIGNOFF PASS eq_part (29) and slough_eq (30); 27 of 27 own checks: top clock pins 57.3 ps, trunk share 97.6%, flat timing +6.8 ps, insertion inside the partitions 252.3 to 252.9 ps; 25,602 top cells, 420.1 mW (estimate); hand-off written
+   * - r31
+     - both
+     - 880f0f1, then 4801205 (clone, empty ``build/``)
+     - release 1.4: ``make signoff``; the top's record renewed; ``make signoff`` at 4801205 on the same build; ``make handoff``
+     - +6.3, +43.2 (func; shift +108.4)
+     - 0, 0
+     - +5.2, +7.5 (func at FF; shift +9.8)
+     - 0
+     - 0
+     - first sign-off: SIGNOFF PASS eq_part (29), top FAIL on record alone (setup slack +43.2 ps against the recorded +15.8 ps); second, at 4801205: SIGNOFF PASS eq_part (29) and slough_eq (30), 27 of 27 own checks, flat timing +34.3 ps; top clock pins 52.8 ps, trunk share 97.9%, insertion inside the partitions 252.3 to 253.1 ps; 25,372 top cells, 420.1 mW (estimate)
+   * - r31e
+     - slough_eq
+     - 191b076 (development checkout; ECO stage on r31's routed base)
+     - ECO stage with the passes that acted on nothing moved out of the build
+     - +43.2
+     - 0
+     - +7.5
+     - -
+     - -
+     - ``6_final.odb`` and ``6_final.v`` bit for bit those of r31's ECO stage; SPEF differs in its date line alone, GDS in its library and structure time stamps alone
 
 Pictures are written by ``flow/common/image.tcl`` at the end of each level's
 report stage and reduced to 32 colours for this folder, the partition's

@@ -11,7 +11,7 @@ frame-update engine.
 
 ![slough_eq routed](runs/slough_eq_final.png)
 
-*slough_eq routed (release 1.3, run r30, commit e4624f9): the eight
+*slough_eq routed (release 1.4, run r31, commit 4801205): the eight
 partitions in one row, the west column with the APB register file, the
 configuration crossing and the update engine, and the north and south
 strips. The top's clock trunk and branches alone are in
@@ -19,21 +19,55 @@ runs/slough_eq_trunk.png, all its clock nets in runs/slough_eq_clock.png,
 and the routed partition in runs/eq_part_final.png (the pictures are the
 routed base run's, before the ECO stage).*
 
-**Status: release 1.3 is commit e4624f9, built in run r30 by one `make
-signoff` from a clean clone with an empty build folder, and signed off at
+**Status: release 1.4 is commit 4801205, built in run r31 from a clean
+clone of commit 880f0f1 with an empty build folder, and signed off at
 both levels: `SIGNOFF PASS eq_part: 29 passed` and `SIGNOFF PASS
 slough_eq: 30 passed`. All 27 own checks pass.** `make handoff` ran on the
-same build. Release 1.3
-repairs seven faults of the RTL of both levels that directed tests at the
-top ports found (section below), and counts every clock net that drives no
-register or SRAM clock pin as above the leaf level.
+same build. Release 1.4 repairs two faults of the top's status events at
+the first edge of a core reset (section below). Commit 4801205 is 880f0f1
+with runs/signoff.csv renewed: the first `make signoff` of r31, at
+880f0f1, passed every check but the top's record, whose setup slack had
+moved from the recorded +15.8 ps to +43.2 ps; the second, at 4801205 on
+the same build, kept every layout stage and signed off both levels
+(runs/r31_release.rst).
 
-Run r29, the release build of the commit before (9bb0441), signed off its
-partition and failed the top's clocks and electrical checks alone: one
-column clock tap stood 95 um from its 38 registers, whose clock pins read
-196 ps. Commit e4624f9 places each tap in the nearest M7 gap whose rows
-reach it (runs/r29_release.rst). Runs r26 to r28, the earlier builds of
-release 1.3, are recorded in runs/r26_release.rst to runs/r28_release.rst.
+Release 1.3 (commit e4624f9, run r30) is described below and in
+runs/r30_release.rst; runs r26 to r29 are its earlier builds.
+
+## Release 1.4
+
+Release 1.4 repairs the faults below in the top's RTL (`eq_update`,
+`eq_cfg_sync`, `slough_eq`); the partition's RTL is unchanged. Each has
+a check in the bench that fails on the RTL before its repair and passes
+on release 1.4's (tb/README.rst), and the change is listed with its
+reason in the specification, section 8.
+
+| Fault | Repair | Bench check |
+|---|---|---|
+| With the core flops reset from the edge after a strobe that overran a pass, OVERRUN was never set | `eq_update` gives the event straight from the strobe's port register, so the first edge of the reset takes it into the flops that a core reset does not clear | `resets`: `event_overrun_edge` and its `_window` check |
+| With the core flops reset from the edge that ends a pass, PASS_DONE came with the previous pass's PASS_CYCLES and SKIP_COUNT | the figures are taken at the edge that ends the pass, the edge at which the PASS_DONE request rises | `resets`: `event_pass_edge_figures`, `event_pass_edge` |
+
+Latency stays 16 cycles, throughput 4 samples a cycle and a regular pass
+with the stream idle 24,655 cycles (sign-off bench, run r31).
+
+| Item | State |
+|---|---|
+| Commit and run | 4801205, run r31 (runs/r31_release.rst): a clone of 880f0f1 with an empty `build/`, `make signoff`, the top's record renewed (commit 4801205, runs/signoff.csv alone), `make signoff` again at 4801205 on the same build with every layout stage kept, then `make handoff` |
+| eq_part sign-off | `SIGNOFF PASS eq_part: 29 passed`; setup +6.3 ps at SS, hold +5.2 ps at FF, 51.92 mW (estimate: SRAM power from typical views), the figures of r30 |
+| slough_eq sign-off | `SIGNOFF PASS slough_eq: 30 passed` |
+| Top timing at sign-off | setup +43.2 ps (func) and +108.4 ps (shift) at SS; hold +7.5 ps (func) and +9.8 ps (shift) at FF; 25,372 placed cells, 420.1 mW (estimate), 0.96% static drop |
+| Own checks | 27 of 27 pass: clock pin slew at most 52.8 ps (top, SS) and 60.0 ps (partition, SS), trunk share 97.9% (top) and 95.5% (partition); flat timing at every corner and mode (worst setup +34.3 ps at SS in func, worst hold +5.2 ps at FF in shift); partition insertion inside the top 252.3 to 253.1 ps against 270 ps |
+| Hand-off | `make handoff` on the r31 build at 4801205 (`manifest: 131 files, commit 4801205ac67f`, both verdicts PASS); insertion to the port registers clk_core 553.6, 438.5 and 383.6 ps, clk_apb 124.4, 94.8 and 80.8 ps at SS, TT and FF |
+| ECO passes out of the build | the scan-port net renames, the hold cells given back their master, the tree buffers on clock nets and the timing passes (off since run r16) acted on nothing in r31 and ran in its ECO stage at 4801205; commit 191b076 moves them to `flow/slough_eq/retired`, outside the build and CI. Run r31e ran that ECO stage on r31's routed base: the same `6_final.odb` and netlist, bit for bit |
+| Open | the top's hold passes with the slow corner's derates; three surviving top mutants and the partition's survivors (tb/README.rst); near copies of the root-buffer code of `cts_before.tcl` and of `scan_stitch.tcl` between `flow/common` and `flow/slough_eq`; the clock-net walk of `flow/common/clock_nets.tcl` repeats that of `flow/slough_eq/eco_nets.tcl`, and that of `flow/common/delay_chains.tcl` repeats that of `flow/common/clock_split.tcl`; the bench's runs took 59 and 68 s together in r31's two sign-offs and 60 s in CI, over the 40 s that `signoff` asks for (release 1.3's bench took 51 s on the same machine) |
+
+Later commits: c541e0b corrects the interface specification's sections
+4.1 and 4.2 (an event that waits for the end of an APB reset is dropped
+when the core flops are reset before the APB side leaves reset); d8226d8
+and later add documents and run records; d1cffa6 gives three trials of
+`test=resets` one strobe task (the bench passes, 16 of 16); 191b076 takes
+the ECO passes above out of the build (run r31e). No later commit changes
+RTL or constraints, and none was laid out again by `make signoff`.
 
 ## Release 1.3
 
@@ -145,47 +179,47 @@ signoff/pending is a fault of the sign-off command.
 
 ## Targets and measured results
 
-The table gives each target of the specification against release 1.3's
-build, run r30 (runs/r30_release.rst): one `make signoff` of commit
-e4624f9 from a clean checkout with an empty build folder. Release 1.2's
-figures are in runs/r24_release.rst, release 1.1's in
+The table gives each target of the specification against release 1.4's
+build, run r31 (runs/r31_release.rst): a clean checkout with an empty
+build folder, signed off by `make signoff` at commit 4801205. Release
+1.3's figures are in runs/r30_release.rst, release 1.2's in
+runs/r24_release.rst, release 1.1's in
 runs/r18_release.rst and release 1.0's in runs/r12_release.rst.
 
 | Target | Limit | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Latency, input port to output port | at most 18 cycles | 16 | e4624f9, r30 sign-off bench | met |
-| Throughput | at least 4.0 samples a cycle | 4.00 | e4624f9, r30 sign-off bench | met |
-| Full update pass, stream idle | at most 32,000 cycles | 24,655 | e4624f9, r30 sign-off bench | met |
-| Bench runs under `signoff` | all pass | 16 of 16 items | e4624f9, r30 sign-off | met |
-| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | e4624f9, r30 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | e4624f9, r30 sign-off | met, survivors listed in tb/README.rst |
-| eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` | e4624f9, r30 | met |
-| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF PASS slough_eq: 30 passed` | e4624f9, r30 | met |
-| Setup and hold, eq_part, every mode and corner | met | setup +6.3 ps at SS, hold +5.2 ps at FF | e4624f9, r30 | met |
-| Setup and hold, top, every mode and corner | met | setup +8.6 ps (func) and +73.7 ps (shift) at SS, hold +6.1 ps (func) and +10.1 ps (shift) at FF | e4624f9, r30 | met |
-| Flat timing across the hierarchy, every mode and corner | met | worst setup +6.8 ps (SS, func), worst hold +5.2 ps (FF, shift) | e4624f9, r30 own check | met |
-| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | e4624f9, r30 sign-off | met |
-| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 57.3 ps (`clock_branch_0_north_1/A`), both at SS (own check) | e4624f9, r30 | met |
-| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.75 mV) | e4624f9, r30 | met (estimate: SRAM power from typical views) |
-| Skew through the hierarchy | at most 100 ps | 25.4 ps worst pair at SS (own check, extracted) | e4624f9, r30 | met |
-| Port registers within 50 ps of their mean | sign-off clocks | 29.5 ps (clk_core) | e4624f9, r30 | met |
-| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 322.6 to 326.7 ps to the pins, 236.6 to 237.2 ps mean and 252.3 to 252.9 ps worst inside | e4624f9, r30 own check | met |
-| Clock trunks on trunk layers | at least 95% | eq_part 95.5% on M5 and M6 (55 nets); top 97.6% on M6 and M7 (119 nets), both under the leaf-level rule of the specification's section 6 | e4624f9, r30 own check | met |
-| SLVT share | at most 35% of cells | eq_part 18.7%, top 16.4% | e4624f9, r30 own check | met |
-| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 39,794 placed | e4624f9, r30 | within ceiling |
-| Top cells of its own | planned 12,000, ceiling 24,000 | 19,771 synthesized, 25,602 placed | e4624f9, r30 | within ceiling (sign-off size) |
-| Channels between partitions | at most 10 um | 6.0 um | e4624f9, r30 own check | met |
-| Top die | 7:1, at most 113,900 um2 | 890.19 x 127.17 um (113,205 um2) | e4624f9, r30 | met |
-| DRC and LVS | clean | both levels passed | e4624f9, r30 | met |
-| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | e4624f9, r30 own check | met |
+| Latency, input port to output port | at most 18 cycles | 16 | 4801205, r31 sign-off bench | met |
+| Throughput | at least 4.0 samples a cycle | 4.00 | 4801205, r31 sign-off bench | met |
+| Full update pass, stream idle | at most 32,000 cycles | 24,655 | 4801205, r31 sign-off bench | met |
+| Bench runs under `signoff` | all pass | 16 of 16 items | 4801205, r31 sign-off | met |
+| Coverage, lines and branches | 90% | top 100.0% and 99.8%, partition 99.4% and 97.2% | 4801205, r31 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, partition 26 of 30 and 14 of 20 | 4801205, r31 sign-off | met, survivors listed in tb/README.rst |
+| eq_part sign-off | SIGNOFF PASS | `SIGNOFF PASS eq_part: 29 passed` | 4801205, r31 | met |
+| slough_eq sign-off | SIGNOFF PASS | `SIGNOFF PASS slough_eq: 30 passed` | 4801205, r31 | met |
+| Setup and hold, eq_part, every mode and corner | met | setup +6.3 ps at SS, hold +5.2 ps at FF | 4801205, r31 | met |
+| Setup and hold, top, every mode and corner | met | setup +43.2 ps (func) and +108.4 ps (shift) at SS, hold +7.5 ps (func) and +9.8 ps (shift) at FF | 4801205, r31 | met |
+| Flat timing across the hierarchy, every mode and corner | met | worst setup +34.3 ps at SS in func, worst hold +5.2 ps at FF in shift | 4801205, r31 own check | met |
+| Maximum transition 90 ps data | no waiver | no pin over at any corner (sign-off electrical, both levels) | 4801205, r31 sign-off | met |
+| Clock-pin slew, 60 ps | every clock pin, every corner | eq_part 60.0 ps, top 52.8 ps (`clock_branch_4_north_1/A`), both at SS (own check) | 4801205, r31 | met |
+| Static IR drop | 1.5% each level | eq_part 0.64%, top 0.96% (6.74 mV) | 4801205, r31 | met (estimate: SRAM power from typical views) |
+| Skew through the hierarchy | at most 100 ps | 33.2 ps worst pair at SS (own check, extracted) | 4801205, r31 | met |
+| Port registers within 50 ps of their mean | sign-off clocks | 40.7 ps (clk_core) | 4801205, r31 | met |
+| Insertion budgets | 420 ps to a partition pin, 270 ps inside (specification, section 6.1) | 321.5 to 327.4 ps to the pins, 236.6 to 237.4 ps mean and 252.3 to 253.1 ps worst inside | 4801205, r31 own check | met |
+| Clock trunks on trunk layers | at least 95% | eq_part 95.5% on M5 and M6 (55 nets); top 97.9% on M6 and M7 (115 nets), both under the leaf-level rule of the specification's section 6 | 4801205, r31 own check | met |
+| SLVT share | at most 35% of cells | eq_part 18.7%, top 18.4% | 4801205, r31 own check | met |
+| Partition cells | planned 25,000, ceiling 50,000 | 34,775 synthesized, 39,794 placed | 4801205, r31 | within ceiling |
+| Top cells of its own | planned 12,000, ceiling 24,000 | 19,664 synthesized, 25,372 placed | 4801205, r31 | within ceiling (sign-off size) |
+| Channels between partitions | at most 10 um | 6.0 um | 4801205, r31 own check | met |
+| Top die | 7:1, at most 113,900 um2 | 888.30 x 126.90 um (112,725 um2) | 4801205, r31 | met |
+| DRC and LVS | clean | both levels passed | 4801205, r31 | met |
+| Scan shift through every chain | all chains | 8 partition and 9 top chains pass | 4801205, r31 own check | met |
 
 Timing, power and IR figures that involve the SRAM macros rest on their
 typical-only views (derated by 10% at every corner) and are estimates.
 
-signoff/pending is empty: run r30 cleared every miss of run r26 (the top's
-clock check, the hierarchy skew's insertion and the flat timing). What
-stays open without failing a limit is listed in the release table above
-and in runs/r30_release.rst. No item is a fault of the sign-off command.
+signoff/pending is empty: run r31 failed no limit. What stays open
+without failing a limit is listed in the release table above and in
+runs/r31_release.rst. No item is a fault of the sign-off command.
 
 ## Layout of the repository
 
@@ -196,7 +230,7 @@ and in runs/r30_release.rst. No item is a fault of the sign-off command.
 | `model/` | bit-exact Python reference model and its unit tests |
 | `tb/`, `tests/` | top-level testbench, generated cases and their generator, four-state simulation |
 | `constraints/` | SDC by level and mode |
-| `flow/` | OpenROAD-flow-scripts configuration and hooks by level |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks by level; `flow/slough_eq/retired` holds ECO passes that no build sources (release 1.4 table) |
 | `scripts/` | grade script, flow checks, CI script |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
