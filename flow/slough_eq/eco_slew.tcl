@@ -89,7 +89,6 @@ if {$resized_sinks > 0} {
 }
 utl::info FLW 1236 "eco: [dict size $sink_masters] registers and clock gates kept their masters"
 
-# The functional SDC is read again, since its port delays count from the
-# mean clock arrival.
+# Functional constraints and report
 read_func
 report_figures "func after the slew repairs, estimated"
