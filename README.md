@@ -66,7 +66,8 @@ Later commits: c541e0b corrects the interface specification's sections
 when the core flops are reset before the APB side leaves reset); d8226d8
 and later add documents and run records; d1cffa6 gives three trials of
 `test=resets` one strobe task (the bench passes, 16 of 16); 191b076 takes
-the ECO passes above out of the build (run r31e). No later commit changes
+the ECO passes above out of the build (run r31e), and e9713c1 turns one
+comment of `flow/slough_eq/eco_slew.tcl` into a label. No later commit changes
 RTL or constraints, and none was laid out again by `make signoff`.
 
 ## Release 1.3
